@@ -260,28 +260,39 @@ module pbch_polar_dec
     .rdata (p_rdata)
   );
 
-  // channel group, registered so that group g_n is out in step n
-  logic [4:0] ch_group_q;
-  logic [4:0] next_count;
-  logic       ch_release_q;
+  // channel group g_(n+1) is addressed in step n and its two words are registered, so that
+  // step n computes from flops and the array's 32:1 read ends at a register. Ahead of step 0
+  // the group is 0: the cycle before an f or g pass of stage 9 is never one of its steps,
+  // and the array is written only while the decoder is idle (start waits for rr_done) or
+  // after ch_release, so the word read then is still current in step 0.
+  logic [4:0]  next_count;
+  logic        ch_release_q;
+  logic        ch_capture;
+  logic [63:0] ch_lo_q;
+  logic [63:0] ch_hi_q;
 
   assign next_count = op_step[4:0] + 5'd1;
+  assign ch_group = (fg_channel && (op_step < 6'd31)) ? {next_count[0], next_count[4:1]} : 5'd0;
+  assign ch_capture = seq_busy || start;
+
+  // an enable rather than a clock gate: behind a gate, the unit bench's Verilator model
+  // sampled the word of the next address, a race between the gated edge and the read
+  // addressed from flops of the same edge
+  always_ff @(posedge clk) begin
+    if (ch_capture) begin
+      ch_lo_q <= ch_lo;
+      ch_hi_q <= ch_hi;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ch_group_q <= '0;
       ch_release_q <= 1'b0;
     end else begin
-      if (fg_channel && (op_step < 6'd31)) begin
-        ch_group_q <= {next_count[0], next_count[4:1]};
-      end else begin
-        ch_group_q <= '0;
-      end
       ch_release_q <= fg_channel && op_is_g && op_last;
     end
   end
 
-  assign ch_group = ch_group_q;
   assign ch_release = ch_release_q;
 
   // path-LLR macro accesses
@@ -851,8 +862,8 @@ module pbch_polar_dec
 
   for (genvar j = 0; j < 8; j++) begin : g_channel
     pbch_polar_pe_channel u_pe_channel (
-      .alpha_lo (ch_lo[8*j +: 8]),
-      .alpha_hi (ch_hi[8*j +: 8]),
+      .alpha_lo (ch_lo_q[8*j +: 8]),
+      .alpha_hi (ch_hi_q[8*j +: 8]),
       .f_llr    (channel_f[j]),
       .g_plus   (channel_plus[j]),
       .g_minus  (channel_minus[j])
