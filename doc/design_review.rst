@@ -24,7 +24,7 @@ the plan and is handled the same way.
      - high
      - Coherent runs of four DMRS tones within one segment, energies summed; the product is a sum
        and a difference of I and Q.
-     - ``offsets``: 0, 0.14, 0.5 and 1 us at 15 and 30 kHz, hypothesis and result bit-exact
+     - ``offsets``: 0, 0.14, 0.5 and 1 us at 15 and 30 kHz, hypothesis and result bit-exact; then SSB_CLIP, whose correlator sums and channel estimates saturate
        against the model
    * - R2
      - Lmax = 4: SSB index 2 in the second half-frame arrives as hypothesis 6, scrambling with

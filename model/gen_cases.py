@@ -49,7 +49,8 @@ def gains(*pairs):
 
 # expectations: decode (true hypothesis passes first), decoy (best fails, second is
 # the true one and passes), noise (not detected), crc_fail (detected, both fail),
-# wrap (decodes, and the reported metric passed 4,095)
+# wrap (decodes, and the reported metric passed 4,095), clip (decodes, with sums
+# above 2,047 and below -2,048 before both saturations)
 CASES = [
     # workload, decoy stronger than the true DMRS; one configuration, so that the SSBs can run back to back
     dict(name="SSB_DECOY_0", cell_id=401, lmax=1, shift=15, threshold=150, ssb_index=3, sfn=17, half_frame=0,
@@ -136,6 +137,12 @@ CASES = [
     dict(name="SSB_CRC_FAIL_LIST", cell_id=223, lmax=1, shift=13, threshold=150, ssb_index=2, sfn=9, half_frame=0,
          mib=mib_bits(0), channel=dict(gains=gains((1.0, 0.5), (1.0, -0.5)), snr_db=6, data_gain=0.0),
          expect="crc_fail", seed=5383),
+
+    # strong DMRS with the antennas in opposite phase, so that the correlator's run sums and the
+    # estimator's smoothed estimates pass both 12-bit limits
+    dict(name="SSB_CLIP", cell_id=515, lmax=1, shift=20, threshold=150, ssb_index=4, sfn=700, half_frame=1,
+         mib=mib_bits(10), channel=dict(gains=gains((10.0, 0.2), (10.0, -2.9)), snr_db=20), expect="clip",
+         seed=2600),
 ]
 
 
@@ -156,7 +163,26 @@ def decoded_correctly(case, result):
             and fields["ssb_index"] == ssb_index and fields["raw_bits"] == raw and fields["mib"] == mib)
 
 
-def meets(case, result):
+def clip_range(tones, case, hypothesis):
+    """Lowest and highest value, before saturation, of the run sums and of the smoothed estimates."""
+    dmrs, _ = model.split_tones(tones, case["cell_id"])
+    products = model.dmrs_products(dmrs, hypothesis, case["cell_id"])
+    runs = [sum(products[4 * run + j][antenna][part] for j in range(4)) >> 6
+            for run in range(model.DMRS_TONES // 4) for antenna in range(2) for part in range(2)]
+    smoothed = []
+    for segment, (first, _) in enumerate(model.SEGMENTS):
+        last = model.SEGMENT_END[segment] - 1
+        for m in range(first, last + 1):
+            for antenna in range(2):
+                for part in range(2):
+                    here = products[m][antenna][part]
+                    before = products[m - 1][antenna][part] if m > first else here
+                    after = products[m + 1][antenna][part] if m < last else here
+                    smoothed.append((before + 2 * here + after) >> 6)
+    return min(runs), max(runs), min(smoothed), max(smoothed)
+
+
+def meets(case, tones, result):
     expect = case["expect"]
     if expect == "noise":
         return not result["detected"]
@@ -170,6 +196,9 @@ def meets(case, result):
     ok = not result["second_used"] and result["best"] == true_hypothesis(case) and decoded_correctly(case, result)
     if expect == "wrap":
         ok = ok and result["metric_unwrapped"] > model.METRIC_MASK
+    if expect == "clip" and ok:
+        run_low, run_high, smooth_low, smooth_high = clip_range(tones, case, result["best"])
+        ok = run_low < -2048 and run_high > 2047 and smooth_low < -2048 and smooth_high > 2047
     return ok
 
 
@@ -184,7 +213,7 @@ def build(case):
         _, tones = model.encode_ssb(case["mib"], case["sfn"], case["half_frame"], case["ssb_index"], case["lmax"],
                                     case["cell_id"], case.get("k_ssb_msb", 0), channel=channel, rng=rng)
         result = model.decode_ssb(tones, config_of(case), PE)
-        if meets(case, result):
+        if meets(case, tones, result):
             return seed, tones, result
     raise SystemExit(f"{case['name']}: no seed in {SEED_TRIES} meets '{case['expect']}'")
 
@@ -219,6 +248,9 @@ def channel_text(case):
     if channel.get("decoy"):
         hypothesis, ratio, _ = channel["decoy"]
         parts.append(f"decoy {hypothesis} x{ratio}")
+    strongest = max(abs(gain) for gain in channel.get("gains", (1,)))
+    if strongest >= 2.0:
+        parts.append(f"gain x{strongest:g}")
     if channel.get("data_gain") == 0.0:
         parts.append("no data")
     return ", ".join(parts)
@@ -230,6 +262,7 @@ COVERS = {
     "noise": "not detected",
     "crc_fail": "both hypotheses fail CRC",
     "wrap": "reported metric wraps past 4,095",
+    "clip": "run sums and channel estimates saturate at both limits",
 }
 
 
@@ -240,8 +273,9 @@ def write_catalog(rows):
         "",
         f"The cases are written by ``{GENERATOR}`` from the reference model. Each SSB is 576 lines of",
         "``tones.hex`` and eight lines of ``expect.hex``, and ``pbch_cases_pkg`` names its index. The",
-        "SNR is per receive antenna, and a decoy is a second DMRS of the given hypothesis at the given",
-        "amplitude ratio to the true one. The seed is the noise seed the generator settled on.",
+        "SNR is per receive antenna at unit channel gain, and a decoy is a second DMRS of the given",
+        "hypothesis at the given amplitude ratio to the true one. The seed is the noise seed the",
+        "generator settled on.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

@@ -45,7 +45,7 @@ step cases make check-cases
 step units make unit
 
 # the function checks run beside the flow, which takes most of the time
-signoff run signoff/pbch.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_function \
+signoff run signoff/pbch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function \
   > "$log_dir/signoff_function.txt" 2>&1 &
 function_pid=$!
 

@@ -846,11 +846,16 @@ module pbch_tb;
     check_status_now();
   endtask
 
-  // timing offsets
+  // timing offsets and signal levels
   task automatic test_offsets();
     power_on();
     run_sequence('{SSB_OFS_15K_0US, SSB_OFS_15K_014US, SSB_OFS_15K_05US, SSB_OFS_15K_1US,
                    SSB_OFS_30K_0US, SSB_OFS_30K_014US, SSB_OFS_30K_05US, SSB_OFS_30K_1US, SSB_WRAP});
+    wait_idle();
+    check_status_now();
+
+    // correlator runs and channel estimates saturated at both limits; the status read checks both scores
+    run_sequence('{SSB_CLIP});
     wait_idle();
     check_status_now();
   endtask
