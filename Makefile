@@ -56,7 +56,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pbch/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
+.PHONY: synth floorplan place cts route eco finish power-sources check-utilization-start check-utilization check-slvt check-clock-tree own-checks-selftest place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
 
 synth:
 	$(ORFS) synth
@@ -70,6 +70,45 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/placed.odb
+
+# clock trees and their repair (flow/cts_pre.tcl, flow/cts_post.tcl)
+cts: place
+	$(ORFS) cts
+
+# global route with repair, then detailed route
+route: cts
+	$(ORFS) route
+
+# the eco stage on the routed database (flow/eco.tcl), then filler cells
+eco:
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# fill, final report and GDS
+finish: route
+	$(ORFS) finish
+
+# supply feed points under the bump array, for sign-off's drop analysis (signoff/pbch.power.toml)
+power-sources:
+	POWER_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_OUT=signoff/pbch.power.toml \
+	  openroad -exit -no_splash -threads 1 scripts/power_sources.tcl
+
+# own sign-off scripts on the flow's results
+check-utilization-start:
+	CHECK_UTIL_MODE=start CHECK_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+	  openroad -exit -no_splash -threads 4 scripts/check_utilization.tcl
+
+check-utilization:
+	CHECK_UTIL_MODE=final CHECK_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash -threads 4 scripts/check_utilization.tcl
+
+check-slvt:
+	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash -threads 4 scripts/check_slvt.tcl
+
+check-clock-tree:
+	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SDC=constraints/func.sdc \
+	  openroad -exit -no_splash -threads 4 scripts/check_clock_tree.tcl
+
+own-checks-selftest:
+	tests/cases/own_checks/selftest.sh build/own_checks
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan

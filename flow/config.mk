@@ -13,6 +13,8 @@ export ADDITIONAL_LIBS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/N
 # synthesis
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# the hooks read constraints/flow.sdc from here
+export PBCH_CONSTRAINTS = $(PROJECT_ROOT)/constraints
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export CORNER = WC
@@ -63,6 +65,27 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply.tcl
+
+# clock tree
+# BUFx12 in LVT, the first flavour, with clock wires estimated on M5. timing repair after the tree
+# is in the post hook, once the constraints have been read again against the built tree.
+# -balance_levels evens the buffer depth of gated and free branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# repair margins, in ps
+# the sram inputs need about 50 ps of hold at every corner, and the flow's hold estimate runs a little
+# ahead of sign-off's extraction
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export SKIP_REPORT_METRICS = 1
+
+# eco on the routed database, ahead of the filler cells (make eco reruns it alone)
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/power_rc.tcl

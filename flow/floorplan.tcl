@@ -41,3 +41,6 @@ set core_used [expr {$core_width * $core_height}]
 utl::report "outline: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
 utl::report "outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
 utl::report "outline: starting utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_used}]]%"
+
+# implementation constraints
+source [file join $::env(PBCH_CONSTRAINTS) flow.sdc]

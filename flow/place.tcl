@@ -9,3 +9,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     $blockage setSoft
   }
 }
+
+# scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]

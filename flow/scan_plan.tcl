@@ -52,7 +52,7 @@ foreach name [lsort $plain] {
   if {$swapped % $group_size == 0} {
     set index [expr {$swapped / $group_size}]
     set tie_inst [odb::dbInst_create $block $tie_master scan_tie_$index]
-    set tie_net [odb::dbNet_create $block scan_tie_$index]
+    set tie_net [odb::dbNet_create $block scan_tie_net_$index]
     [$tie_inst findITerm $tie_port] connect $tie_net
   }
   [$scan_inst findITerm SE] connect $tie_net

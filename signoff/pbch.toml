@@ -1,11 +1,15 @@
-include = "signoff/pbch.limits.toml"
+include = ["signoff/pbch.limits.toml", "signoff/pbch.power.toml"]
 design = "design.json"
 
-# the flow's results (make finish)
+# the flow's results (make finish); -D results=... -D final=3_place reads another run or stage
+[vars]
+results = "build/pbch/results/asap7/pbch/base"
+final = "6_final"
+
 [files]
-synth = "build/pbch/results/asap7/pbch/base/1_2_yosys.v"
-odb = "build/pbch/results/asap7/pbch/base/6_final.odb"
-gds = "build/pbch/results/asap7/pbch/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/6_final.gds"
 
 # timing
 [[mode]]
@@ -47,6 +51,36 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_ack", "u_ring.cfg_ask", "u_ring.cfg_req", "u_ring.sts_ack", "u_ring.sts_req"]
+reason = "four-phase request and acknowledge between clk and ring_clk, each through a two-flop pbch_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1"]
+reason = "the core reset pin is asynchronous and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_ring_reset_sync.stage1"]
+reason = "the ring reset pin is asynchronous and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot"]
+to = ["u_ring.status_copy"]
+reason = "the core snapshot is held from the status request until the ring's acknowledge; status_copy loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+to = ["u_ring.cfg"]
+reason = "the ring holds the shadow until it sees the acknowledge through two ring_clk flops; cfg loads on the synchronized request"
 
 # test
 [[inserted]]

@@ -1,0 +1,93 @@
+# srams on the register tree
+# each sram clock pin joins the nearest leaf net that clocks ungated registers from the sram's own
+# clock net, so that the macros are clocked with the registers around them
+set block [ord::get_db_block]
+
+proc leaf_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match CLKBUF* $master]} {
+      return ""
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK" && [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  set registers 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK"} {
+      incr registers
+    }
+  }
+  if {$registers == 0 || $driver == "NULL"} {
+    continue
+  }
+  set root [leaf_root $net]
+  if {$root == ""} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lappend leaves [list [$net getName] $root $x $y]
+}
+
+foreach entry $::sram_clock_pins {
+  lassign $entry name root
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  set pin_box [$iterm getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set best ""
+  set best_distance -1
+  foreach leaf $leaves {
+    lassign $leaf leaf_name leaf_root x y
+    if {$leaf_root != $root} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $leaf_name
+      set best_distance $distance
+    }
+  }
+  if {$best == ""} {
+    utl::error FLW 922 "no leaf net of $root for $name"
+  }
+  $iterm connect [$block findNet $best]
+  utl::report [format "cts: %s clock on %s, driver %.1f um away" $name $best \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# timing repair on the built tree
+# port budgets follow the tree's mean arrival, so the constraints are read again once it exists
+set ::clock_tree_built 1
+source [file join $::env(PBCH_CONSTRAINTS) flow.sdc]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
