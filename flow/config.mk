@@ -70,7 +70,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply.tcl
 # BUFx12 in LVT, the first flavour, with clock wires estimated on M5. timing repair after the tree
 # is in the post hook, once the constraints have been read again against the built tree.
 # -balance_levels evens the buffer depth of gated and free branches.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+export PBCH_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(PBCH_CLOCK_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl

@@ -1,6 +1,7 @@
 # srams on the register tree
 # each sram clock pin joins the nearest leaf net that clocks ungated registers from the sram's own
-# clock net, so that the macros are clocked with the registers around them
+# clock net, so that the macros are timed with the registers during repair. the leaves can lie far
+# from a macro, so sram_clock.tcl gives each macro a buffer of its own before routing.
 set block [ord::get_db_block]
 
 proc leaf_root {net} {
@@ -35,7 +36,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK"} {
+    } elseif {[[$iterm getMTerm] getName] == "CLK" && [[[$iterm getInst] getMaster] isSequential]
+              && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       incr registers
     }
   }
@@ -76,6 +78,12 @@ foreach entry $::sram_clock_pins {
   $iterm connect [$block findNet $best]
   utl::report [format "cts: %s clock on %s, driver %.1f um away" $name $best \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# the tree before repair, for its own analysis
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+if {[info exists ::env(PBCH_CTS_TREE_ONLY)] && $::env(PBCH_CTS_TREE_ONLY)} {
+  return
 }
 
 # timing repair on the built tree

@@ -236,10 +236,17 @@ puts $chain_file "\n\]}"
 close $chain_file
 
 foreach inst $tie_insts {
-  set net [[$inst findITerm [lindex $::env(TIELO_CELL_AND_PORT) 1]] getNet]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
   odb::dbInst_destroy $inst
-  if {$net != "NULL" && [llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
   }
 }
 utl::report "scan stitch: [dict size $chains] chains, [llength $tie_insts] scan ties removed"
