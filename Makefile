@@ -56,7 +56,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pbch/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco finish power-sources check-utilization-start check-utilization check-slvt check-clock-tree own-checks-selftest place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
+.PHONY: synth floorplan place cts route eco finish power-sources check-utilization-start check-utilization check-slvt check-clock-tree own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-selftest own-checks place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
 
 synth:
 	$(ORFS) synth
@@ -109,6 +109,23 @@ check-clock-tree:
 
 own-checks-selftest:
 	tests/cases/own_checks/selftest.sh build/own_checks
+
+# scan shift through every chain of the final netlist, and a four-state reset simulation of the RTL
+scan-shift:
+	python3 scripts/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.json
+
+scan-shift-selftest:
+	tests/cases/scan_shift/selftest.sh
+
+fourstate:
+	python3 scripts/fourstate_sim.py
+
+fourstate-selftest:
+	tests/cases/fourstate/selftest.sh
+
+# every own check on one flow run
+own-checks:
+	scripts/own_checks.sh $(FLOW_RESULTS)
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan

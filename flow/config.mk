@@ -77,13 +77,13 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 
 # repair margins, in ps
-# the sram inputs need about 50 ps of hold at every corner, and the flow's hold estimate runs a little
-# ahead of sign-off's extraction
-export HOLD_SLACK_MARGIN = 15
+# the flow's hold estimate runs a little ahead of sign-off's extraction
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # routing
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/sram_clock.tcl
 
 # eco on the routed database, ahead of the filler cells (make eco reruns it alone)
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl

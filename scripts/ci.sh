@@ -43,6 +43,8 @@ step tools scripts/check_tools.sh
 step model python3 model/test_model.py
 step cases make check-cases
 step units make unit
+step fourstate make fourstate-selftest
+step scan_shift_selftest make scan-shift-selftest
 
 # the function checks run beside the flow, which takes most of the time
 signoff run signoff/pbch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function \
