@@ -47,6 +47,12 @@ mutants:
 early: place
 	signoff run signoff/pbch.toml --early $(FLOW_BUILD)/placed.odb
 
+# the whole sign-off: the flow to GDS from a clean checkout, the command in both modes at every
+# corner, then the project's own scripts; build/signoff_full/report.json holds the verdict
+signoff: finish
+	signoff run signoff/pbch.toml -D results=$(FLOW_RESULTS) -j 8 --out build/signoff_full; \
+	  status=$$?; scripts/own_checks.sh $(FLOW_RESULTS) build/own_checks_run || status=1; exit $$status
+
 # flow
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8

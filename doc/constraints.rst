@@ -81,3 +81,13 @@ settles a full period before it is used. No clock groups or false paths are set 
      - 1250 maximum
      - 
      - 1250 maximum
+
+Implementation constraints
+--------------------------
+
+The flow reads constraints/flow.sdc, which is ``func`` with ``scan_en`` left free, so that placement,
+tree and route repair also see the shift paths through the scan inputs and mend their hold. Sign-off
+never reads it. ``scan_en`` is static in both modes and changes only between them, while the tester
+holds the clocks, so the flow bounds its paths by the shift period (``set_max_delay 10000``) with the
+usual 500 ps input delay and a minimum of 0. The bound keeps every ``SE`` pin constrained without sizing a
+tree of 14,500 loads for one core cycle.

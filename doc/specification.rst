@@ -460,6 +460,14 @@ The two domains exchange two transfers by four-phase request and acknowledge thr
 ``pbch_sync`` synchronizers: configuration from the ring to the core, and status from the core to
 the ring. The data registers of each transfer hold still from request to acknowledge.
 
+``clk`` enters at the centre of the north edge and ``ring_clk`` in the north opening beside it. Each
+has its own tree of BUFx12 in LVT, built on M4 and above and estimated on M5. The tree builder
+treats the 136 clock gates as a tree of their own and delays the tree of ungated registers to meet
+them. The SRAM clock pins are not given to the builder: each SRAM has a buffer of its own beside
+its clock pin, fed from the register tree two levels above its leaves, so that the macros are
+clocked within the registers' span. The targets at SS are an insertion delay of at most 350 ps and
+a skew of at most 80 ps over every register and SRAM clock pin of a clock.
+
 Floorplan
 =========
 
@@ -555,5 +563,24 @@ Test
 ====
 
 There are 16 scan chains: 0 to 14 on ``clk`` and 15 on ``ring_clk``, so no chain mixes clocks.
-Scan flops replace plain ones after synthesis and chains are stitched by location. Until then the
-scan outputs are tied low in the RTL.
+Scan flops (SDFH, which has only an inverted output, so every stage inverts) replace plain ones
+after the floorplan. After global placement the ``clk`` flops are split into 15 vertical strips of
+equal count, ordered by the x position of their ``scan_in`` pins on the south edge. Each chain
+runs up the left half of its strip and down the right half, so that both of its ends lie near its
+pins. Chain 15 takes the ``ring_clk`` flops in nearest-neighbour order from its ``scan_in`` pin. No
+chain ends on the first stage of a synchronizer. ``scan_en`` drives every scan enable and the test
+enable of every clock gate. In the RTL the scan outputs are tied low, and sign-off compares the
+layout with it at ``scan_en`` = 0.
+
+.. list-table:: Scan chains of run full-p4c
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 14
+     - ``clk``
+     - 935 or 936 (14,033 in all)
+   * - 15
+     - ``ring_clk``
+     - 425

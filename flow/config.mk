@@ -83,7 +83,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export SKIP_REPORT_METRICS = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/sram_clock.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
 
 # eco on the routed database, ahead of the filler cells (make eco reruns it alone)
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
