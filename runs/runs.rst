@@ -56,3 +56,15 @@ and DRC count are empty until routing. Area is the standard-cell area at the sta
      -
      - 18,599
      - ``place-p4b.rst``
+   * - full-p4c
+     - ``101ac97``
+     - 4
+     - global route (detailed route running)
+     - 139,298 (synthesis)
+     - -29
+     - -0.97
+     - +4
+     - 0
+     -
+     - 
+     - ``full-p4c.rst``
