@@ -268,6 +268,73 @@ check {$scan > 0} "$scan scan flops"
 check {[llength $plain] == 0} "[llength $plain] sequential cells without scan [lrange $plain 0 4]"
 check {$floating == 0} "$floating scan inputs left open"
 
+# chains
+# each chain runs from scan_in[k] to scan_out[k] through scan inputs only, across any buffers that
+# repair put on its links. chains 0 to 14 hold the clk flops in near-equal shares, 15 the ring_clk ones.
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set term [[$iterm getMTerm] getName]
+      if {[regexp {^SDF} $master] && $term == "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out != "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set lengths {}
+set broken {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port == "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set end ""
+  while {$net != "NULL" && $length <= 20000} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      set end "[llength $loads] scan loads after $length flops"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind == "port"} {
+      set end $object
+      break
+    }
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  lappend lengths $length
+  if {$end != "scan_out\[$chain\]" && $end != "scan_out[$chain]"} {
+    lappend broken "chain $chain ends at '$end'"
+  }
+}
+check {[llength $broken] == 0} "16 chains from scan_in to scan_out [lrange $broken 0 3]"
+set core_lengths [lrange $lengths 0 14]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+check {$shortest > 0 && $longest - $shortest <= 1} "chains 0 to 14 balanced: $shortest to $longest flops"
+check {[lindex $lengths 15] > 0} "chain 15 holds [lindex $lengths 15] flops"
+
 # routing layers
 set tech [[ord::get_db] getTech]
 set allowed {M1 M2 M3 M4 M5 M6 M7}

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the floorplan check must pass on the placed design and fail on a rotated
-# macro and on a routing layer above M7.
+# macro, a broken scan chain and a routing layer above M7.
 set -uo pipefail
 
 build=${1:-build/pbch}
@@ -46,6 +46,12 @@ SOURCE_ODB="$(realpath "$results/3_place.odb")" BROKEN_ODB="$(realpath "$work")/
 CHECK_ODB="$(realpath "$work")/floorplan_rotated_macro.odb" \
   orfs "$config" run RUN_SCRIPT="$root/scripts/check_floorplan.tcl" RUN_LOG_NAME_STEM=selftest_rotated > "$work/rotated.log" 2>&1
 expect fail "rotated macro fails" "$work/rotated.log" "FAIL  u_dec.u_llr_a.u_macro has its pins to the east" $?
+
+SOURCE_ODB="$(realpath "$results/3_place.odb")" BROKEN_ODB="$(realpath "$work")/floorplan_broken_chain.odb" \
+  openroad -no_splash -exit "$root/tests/cases/floorplan_broken_chain.tcl" > "$work/chain.log" 2>&1
+CHECK_ODB="$(realpath "$work")/floorplan_broken_chain.odb" \
+  orfs "$config" run RUN_SCRIPT="$root/scripts/check_floorplan.tcl" RUN_LOG_NAME_STEM=selftest_chain > "$work/chain_check.log" 2>&1
+expect fail "broken chain fails" "$work/chain_check.log" "FAIL  16 chains from scan_in to scan_out" $?
 
 orfs "$root/tests/cases/floorplan_bad_layers.mk" run RUN_SCRIPT="$root/scripts/check_floorplan.tcl" \
   RUN_LOG_NAME_STEM=selftest_layers > "$work/layers.log" 2>&1
