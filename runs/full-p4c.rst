@@ -115,5 +115,25 @@ Congestion after repair (``GRT-0096``):
    M6       965982     91233    9.44%      0
    M7      1130086     26263    2.32%      0
 
-Detailed routing started with 12 threads and peaked at 47 GB, the whole of the machine's memory;
-the first pass ended with about 45,000 violations.
+Detailed routing
+----------------
+
+Detailed routing started with 12 threads and grew to 47 GB, the whole of the machine's memory, so
+the rest ran partly from swap. The first pass took 40 minutes and ended with about 45,000
+violations; the second pass was at half way with 34,219 when the session's runs stopped. No routed
+database was written. The next attempt restarts from ``5_1_grt.odb`` with 8 threads.
+
+Checks on this run
+------------------
+
+.. code-block:: text
+
+   check_floorplan (3_place.odb): 91 passed, 0 failed; 16 chains from scan_in to scan_out,
+                                  chains 0 to 14 balanced: 935 to 936 flops, chain 15 holds 425
+   flow gate (3_place.odb): passed
+   signoff --early placed.odb: lock, placement, exceptions, constrained, sdc pass (5 of 5)
+   signoff --only size,structure,crossings,equiv,rtl -D final=4_cts: 5 passed (rtl 3,909 s)
+   scan shift simulation of a netlist written from 3_place.odb: 16 of 16 chains pass
+
+Not run on this pass: the eco stage, fill, GDS, the complete sign-off run, gate-level simulation,
+the final utilization and SLVT checks, and the scan shift simulation after the tree.

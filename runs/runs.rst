@@ -59,7 +59,7 @@ and DRC count are empty until routing. Area is the standard-cell area at the sta
    * - full-p4c
      - ``101ac97``
      - 4
-     - global route (detailed route running)
+     - global route (detailed route stopped in its second pass)
      - 139,298 (synthesis)
      - -29
      - -0.97

@@ -12,9 +12,10 @@ register ring with its own clock. The block is SystemVerilog, implemented flat o
 ![placed layout](runs/place.png)
 
 **Status: not signed off.** The first full pass (run `full-p4c`, RTL of commit `101ac97`) has
-scan chains, clock trees and global routing; detailed routing, GDS and the complete sign-off run
-are still to come. Setup is within 29 ps after global routing; the clock trees miss their
-insertion and skew targets. Each figure below names the run that made it; run records are in
+scan chains, clock trees and global routing without overflow. Detailed routing had not finished
+when the session's runs stopped, so there is no routed database, no GDS and no complete sign-off
+run yet. Setup is within 29 ps after global routing; the clock trees miss their insertion and
+skew targets. Each figure below names the run that made it; run records are in
 `runs/`.
 
 | target (specification) | measured | run |
@@ -26,7 +27,7 @@ insertion and skew targets. Each figure below names the run that made it; run re
 | 2:1 outline at 46% starting utilization | die 351.000 x 175.500 um, core 346.680 x 168.480 um, 46.00% | `full-p4c` |
 | core clock insertion at most 350 ps, skew within 80 ps at SS | 386 to 505 ps, skew 119 ps (tree with the SRAM buffers, M5 estimate): **missed** | `full-p4c` |
 | ring clock, same targets | 188 to 206 ps, skew 18 ps | `full-p4c` |
-| routing on M2 to M7, M8 and M9 power only | global route without overflow, M2 44.5% and M3 39.7% used | `full-p4c` |
+| routing on M2 to M7, M8 and M9 power only | global route without overflow, M2 44.5% and M3 39.7% used; detailed route not finished | `full-p4c` |
 | modes func and shift; full scan and clock gating | 16 chains stitched by location (15 x 935 or 936 on `clk`, 425 on `ring_clk`); scan shift simulation passes every chain of the placed netlist | `full-p4c` |
 | RTL lines and branches covered, 90% each | 100% and 100% with three listed exclusions | `signoff --only coverage` at `6daa229` |
 | equivalence, structure, crossings, size | pass on the tree database; `rtl` passes (64 random runs) | `signoff --only size,structure,crossings,equiv,rtl` on `full-p4c` |
@@ -47,7 +48,10 @@ report, a review or a failing test, recorded in `runs/`.
 
 Open:
 
-- Detailed routing, fill, GDS and the complete sign-off run of `full-p4c`.
+- Detailed routing, fill, GDS and the complete sign-off run of `full-p4c`. At 12 threads the
+  router's first pass took 40 minutes, used the machine's whole 47 GB and ended with about
+  45,000 violations; the next run should use 8 threads and restart from `5_1_grt.odb`
+  (`make route`). The eco stage (`flow/eco.tcl`) has run only on a small test block.
 - Clock insertion and skew. The tree builder puts the 136 clock gates on a tree of their own and
   delays the 1,480 ungated registers to meet them; the registers spread over 119 ps
   (`runs/full-p4c.rst`).
@@ -60,7 +64,9 @@ Open:
 - CI takes far longer than the 20 minutes aimed at: synthesis alone takes about 30 minutes and
   global placement about 25.
 
-`signoff/pending` lists the sign-off misses.
+`signoff/pending` lists the sign-off misses; so far it holds the clock tree's, under the own key
+`clock_tree`. The early checks pass on the placed database (`signoff --early`, 5 of 5), as do
+the floorplan and scan check (91 of 91, with the 16 chains traced) and the flow gate.
 
 ## Building and testing
 
