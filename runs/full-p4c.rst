@@ -120,7 +120,7 @@ Detailed routing
 
 Detailed routing started with 12 threads and grew to 47 GB, the whole of the machine's memory, so
 the rest ran partly from swap. The first pass took 40 minutes and ended with about 45,000
-violations; the second pass was at half way with 34,219 when the session's runs stopped. No routed
+violations; the second pass was at half way with 34,219 when the run was stopped. No routed
 database was written. The next attempt restarts from ``5_1_grt.odb`` with 8 threads.
 
 Checks on this run

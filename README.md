@@ -9,11 +9,11 @@ payload, SFN, half-frame bit, SSB index and CRC status. Configuration and status
 register ring with its own clock. The block is SystemVerilog, implemented flat on ASAP7 at
 800 MHz with OpenROAD-flow-scripts and its own Tcl hooks, with 11 SRAM macros.
 
-![placed layout](runs/place.png)
+![placed layout of run full-p4c](runs/place.png)
 
 **Status: not signed off.** The first full pass (run `full-p4c`, RTL of commit `101ac97`) has
 scan chains, clock trees and global routing without overflow. Detailed routing had not finished
-when the session's runs stopped, so there is no routed database, no GDS and no complete sign-off
+when the run was stopped, so there is no routed database, no GDS and no complete sign-off
 run yet. Setup is within 29 ps after global routing; the clock trees miss their insertion and
 skew targets. Each figure below names the run that made it; run records are in
 `runs/`.
