@@ -279,7 +279,7 @@ def case_slice(source, index, size, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--rtl", help="folder that stands in for rtl/")
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "h_scan", "fourstate"))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "fourstate"))
     parser.add_argument("--cycles", type=int, default=200, help="clk cycles checked after both resets")
     parser.add_argument("--ssb", help="a case name of tests/cases, sent once after the resets")
     parser.add_argument("--timeout", type=int, default=3600)

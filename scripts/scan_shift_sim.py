@@ -476,7 +476,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chains")
     parser.add_argument("--top", default="pbch_top")
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "h_scan", "scan_shift"))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "scan_shift"))
     parser.add_argument("--macros", default=os.path.join(ROOT, "tb", "macros"))
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--seed", type=int, default=1)

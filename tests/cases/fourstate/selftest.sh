@@ -4,7 +4,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=${1:-$root/build/h_scan/fourstate_selftest}
+work=${1:-$root/build/fourstate_selftest}
 check="python3 $root/scripts/fourstate_sim.py"
 rm -rf "$work"
 mkdir -p "$work"

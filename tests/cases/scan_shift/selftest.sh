@@ -4,7 +4,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=${1:-$root/build/h_scan/scan_shift_selftest}
+work=${1:-$root/build/scan_shift_selftest}
 check="python3 $root/scripts/scan_shift_sim.py"
 rm -rf "$work"
 mkdir -p "$work"
