@@ -68,3 +68,15 @@ and DRC count are empty until routing. Area is the standard-cell area at the sta
      -
      - 
      - ``full-p4c.rst``
+   * - place-p4d
+     - ``101ac97``
+     - 4
+     - detailed placement (setup repair hook on the resized database of full-p4c)
+     - 139,298 (synthesis)
+     - -5
+     - -0.03
+     - -11
+     -
+     -
+     -
+     - ``place-p4d.rst``
