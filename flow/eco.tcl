@@ -6,6 +6,53 @@ set db [ord::get_db]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# extraction fills the database only: timing sees the wires once they are read back, for each corner
+set eco_spef [file join $::env(RESULTS_DIR) 5_3_eco.spef]
+write_spef $eco_spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_spef
+}
+# a net without parasitics would be timed as an ideal wire: stop rather than swap on that. the
+# tree builder's dummy loads drive nothing, so a driver counts only when its net has loads.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+  utl::error FLW 931 "eco: parasitic annotation report not understood"
+}
+set missing {}
+set in_list 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ unannotated drivers} $name]} {
+    set in_list 1
+    continue
+  }
+  if {[regexp {^Found} $name]} {
+    set in_list 0
+    continue
+  }
+  if {!$in_list || $name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    # a port or a name that does not parse: counted, never passed over
+    lappend missing $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend missing $name
+  }
+}
+utl::report "eco: $listed drivers without parasitics, [llength $missing] of them with loads"
+if {[llength $missing] > 0} {
+  utl::error FLW 932 "eco: drivers with loads but no parasitics: [lrange $missing 0 9]"
+}
 
 utl::report "eco: before"
 report_worst_slack -max
