@@ -137,6 +137,9 @@ Both streams follow the valid/ready rule of AXI4-Stream: a beat or result is tra
 in which valid and ready are both high, valid never waits for ready, and a raised valid holds its
 data until the transfer. ``tone_tready`` and ``res_valid`` are low in every cycle in which the core
 is in reset, and in the first cycle after ``rst_n`` has been seen high by the core's synchronizer.
+The core's registers reset synchronously, so from power-up until the first ``rst_n`` low has passed
+the synchronizer (three edges of ``clk``) every core output is undefined: a consumer ignores the
+streams until then.
 
 Result word
 ===========

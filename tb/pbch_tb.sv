@@ -398,7 +398,9 @@ module pbch_tb;
     if (!rst_n) begin
       core_high_edges = 0;
       core_low_edges++;
-      active = core_low_edges <= 3;
+      // before the first reset reaches the core its registers hold whatever they powered up with,
+      // so the streams are watched only from then on; later resets act after the same three edges
+      active = core_started && core_low_edges <= 3;
       if (core_low_edges >= 4 && core_started && (tone_tready !== 1'b0 || res_valid !== 1'b0))
         fail($sformatf("tone_tready %b and res_valid %b during core reset", tone_tready, res_valid));
     end else begin
