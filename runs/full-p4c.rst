@@ -118,10 +118,137 @@ Congestion after repair (``GRT-0096``):
 Detailed routing
 ----------------
 
-Detailed routing started with 12 threads and grew to 47 GB, the whole of the machine's memory, so
-the rest ran partly from swap. The first pass took 40 minutes and ended with about 45,000
-violations; the second pass was at half way with 34,219 when the run was stopped. No routed
-database was written. The next attempt restarts from ``5_1_grt.odb`` with 8 threads.
+The first attempt started with 12 threads and grew to 47 GB, the whole of the machine's memory.
+Its first pass took 40 minutes and ended with 45,164 violations; it was stopped half way through
+the second pass. No routed database was written.
+
+The second attempt restarted from ``5_1_grt.odb`` at commit ``6e5d758`` with 10 threads. Memory
+did not fall with the thread count: it rose to the same 47.8 GB peak, with 8 GB in swap. It ran
+2 h 50 min and ended clean:
+
+.. code-block:: text
+
+   pass        0        1      2      3     4    5
+   violations  45,164   6,690  4,602  145   2    0     (pass 0: 54 min, 1: 60 min, 2: 28 min, 3: 12 min)
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1113336 um   (M2 301,568, M3 424,721, M4 210,301, M5 107,865, M6 53,752, M7 15,127)
+   Total number of vias = 1661640
+   [INFO ANT-0002] Found 0 net violations.  [INFO ANT-0001] Found 0 pin violations.
+
+Most of the first pass's violations were M2 end-of-line keep-outs (16,680) and M2 shorts (4,248).
+
+Eco, fill and GDS
+-----------------
+
+The eco stage (``flow/eco.tcl``) extracted the routed database and swapped flavours. It read
+setup +66.7 ps and hold -103 ps, and swapped 1,478 cells to slower flavours for hold. Those
+figures were wrong: ``extract_parasitics`` fills the database only, and the stage never read the
+parasitics back, so it timed the design without its wires. An extracted timing of the final
+database (``6_final.spef`` read for both corners) shows the real state after that eco:
+
+.. code-block:: text
+
+   worst slack max -65.45    tns max -1560.74    worst slack min -9.30
+   setup: u_dec.metric[1][35] -65.4, u_dec.penalty[1][43] -44.2, u_dec.metric[0][9] -41.4
+          (path-metric and penalty registers of the leaf loop)
+   hold:  u_ctrl.last_best_score[16]/SI -9.3, u_ctrl.last_second[0]/SI -8.9 (scan shift paths)
+
+Global route had estimated -28.9 ps; part of the extra setup miss comes from slower flavours
+that the blind eco put on paths whose real setup slack was under its 60 ps bar. The eco now
+writes the extracted parasitics, reads them back for each corner and stops when any driver has
+none. Fill took 35 s, the final report 19 minutes (supply drop from the flow's own analysis:
+14.4% on VDD, 12.1% on VSS at its default feed points, not the bumps), the GDS merge about 20.
+
+The full-p4c GDS is the one from the blind eco. The sign-off run below is on it.
+
+Eco with parasitics (``build/eco2``)
+------------------------------------
+
+The corrected eco ran on a copy of the same routed database (``5_2_route.odb``), 4 threads. Its
+first version stopped: 1,362 drivers had no parasitics. All were the tree builder's dummy loads
+(``clkload*``), whose outputs drive nothing, so the stage now counts only drivers whose net has
+loads, and still stops on any of those. Then:
+
+.. code-block:: text
+
+   eco: 1362 drivers without parasitics, 0 of them with loads
+   eco: before   worst slack max -14.58   worst slack min -8.35   tns max -108.05
+   eco: setup round 0, 381 cells on failing paths, 248 faster
+   eco: hold round 0, 200 cells on failing paths, 57 slower
+   eco: hold round 1, 39 cells on failing paths, 1 slower
+   eco: after    worst slack max 0.59     worst slack min -8.35   tns max 0.00
+
+So the routed database itself stood at -14.6 ps; the blind eco had taken it to -65 ps. The hold
+misses left are scan inputs whose hold buffers are already the slowest flavour.
+
+Sign-off run ``signoff-p4c``
+----------------------------
+
+``signoff run signoff/pbch.toml -D results=build/dev/results/asap7/pbch/base -j 12`` on the GDS of
+the blind eco, with the configuration of ``df00de9``; every item is in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock size design structure bench coverage equiv crossings placement parasitics corners
+         power grid mutants exceptions constrained sdc macros ir rtl
+   FAIL  lvs          6 of 7    gds/wires: 13 wires, vias or pins of the database are missing from the GDS
+   FAIL  gatesim      0 of 22   every run: result offered at 1.6 ns, before the first reset reached the core
+   FAIL  electrical   7 of 13   slew: 45 pins over 320 ps at SS, worst scan_out_buffer_8/Y 384 ps
+   FAIL  slack        33 of 36  setup/func/SS -65.4 ps (113 endpoints, -1.56 ns);
+                                hold/func/FF and hold/shift/FF -9.6 ps (65 scan inputs)
+   FAIL  drc          2 of 9    gds/wires; M2.S.6 567, M3.S.6 3,166, M6.W.2 496, V1.M2.EN.2 38,062,
+                                V1.S.3 18, V7.M7.EN.1 82 markers in 130 of 648 windows
+   FAIL  clocks       14 of 16  slew/TT: 90 ps at u_ingest.tw_bank/CLK (at most 60)
+
+The worst setup path (SS, ``func``) runs from ``u_dec.g_betal[1].bits[0][1]`` to
+``u_dec.metric[1][35]``; the worst hold path (FF) from ``u_ctrl.g_tag[1].best_score_q[18]`` through
+one hold buffer to the scan input of ``u_ctrl.last_best_score[16]``:
+
+.. code-block:: text
+
+   u_ctrl.g_tag[1].best_score_q[18]/CLK   216.1   clock network delay (propagated)
+   .../QN (SDFHx1_ASAP7_75t_L)             27.1   243.2
+   hold38446/Y (BUFx2_ASAP7_75t_R)         13.7   256.9
+   u_ctrl.last_best_score[16]/SI                  256.9 arrival, 266.2 required (capture clock 256.0)
+   slack -9.3 (flow's extracted timing, both corners read)
+
+The capture clock arrives 40 ps after the launch clock: the two registers sit on different
+branches of the tree, whose registers spread over 116 ps.
+
+Gate-level simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gate-level run, on the synthesized and on the final netlist, from a random and an all-ones
+start, failed at 1.6 ns: ``result offered with no SSB in flight``. The registers reset
+synchronously, and before the first ``rst_n`` low has passed the synchronizer, ``res_valid`` holds
+whatever it powered up with. The bench watched the streams during those three edges. It now
+watches them from the first reset on (``d4bfe07``), and the interface specification says so. The
+gate-level check alone, on the same two netlists with that bench (run ``sig-gatesim``,
+``signoff run --only gatesim -j 3``): 22 of 22 pass.
+
+GDS wire ends
+~~~~~~~~~~~~~
+
+One of the 13 missing ends, on net ``net31714``: the database holds the M2 segment from x = 50.913
+to 46.740 um with its default 9 nm extension, and a 3 nm segment from 46.740 to 46.737 with no
+extension. The DEF writes that as ``( 46740 * ) ( 46737 * 0 )``. KLayout's DEF reader joins the two
+into one path and keeps the last point's zero extension, so the GDS wire ends 6 nm short. The merge log
+warns ``Joining path (or parts of it) because of short-edged begin or end segments`` 16 times, all on M2.
+
+Own checks
+----------
+
+``scripts/own_checks.sh build/dev/results/asap7/pbch/base``:
+
+.. code-block:: text
+
+   PASS  utilization_start: 46.00% (synthesized cells and macros over core, target 46 +- 1)
+   PASS  utilization_final: 42.05% (cells with taps, without fillers and decaps, over core less macros, ceiling 70%)
+   PASS  slvt: SLVT 8.38% of 157513 cells (ceiling 32%)
+   FAIL  clock_tree: clk insertion 365.2 to 481.3 ps, skew 116.1 ps over 14044 sinks;
+                     ring_clk 172.4 to 192.9 ps, skew 20.5 ps (limits 350 ps and 80 ps, SS, 6_final.spef)
+   PASS  scan_shift: 16 chains of the final netlist
+   PASS  fourstate
 
 Checks on this run
 ------------------
@@ -135,5 +262,4 @@ Checks on this run
    signoff --only size,structure,crossings,equiv,rtl -D final=4_cts: 5 passed (rtl 3,909 s)
    scan shift simulation of a netlist written from 3_place.odb: 16 of 16 chains pass
 
-Not run on this pass: the eco stage, fill, GDS, the complete sign-off run, gate-level simulation,
-the final utilization and SLVT checks, and the scan shift simulation after the tree.
+Not run on this pass: sign-off of the database from the corrected eco (``build/eco2``).

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run of the flow on the real RTL, in order. WNS, TNS and hold are at the slow corner in
-``func`` mode with estimated wires at the stage reached, from the flow's own metrics. Overflow
-and DRC count are empty until routing. Area is the standard-cell area at the stage reached.
+Every run of the flow on the real RTL, in order. WNS and TNS are at the slow corner and hold is the
+worst of both corners, in ``func`` mode, with estimated wires at the stage reached and from the flow's
+own timing, unless the stage column says otherwise. Overflow and DRC count are empty until
+routing. Area is the standard-cell area at the stage reached, without fillers and decaps.
 
 .. list-table::
    :header-rows: 1
@@ -59,14 +60,26 @@ and DRC count are empty until routing. Area is the standard-cell area at the sta
    * - full-p4c
      - ``101ac97``
      - 4
-     - global route (detailed route stopped in its second pass)
+     - GDS and a complete sign-off run (``signoff-p4c``); figures from sign-off, extracted
      - 139,298 (synthesis)
-     - -29
-     - -0.97
-     - +4
+     - -65
+     - -1.56
+     - -10
      - 0
+     - 0 from the router; 7 rules of sign-off's deck
+     - 20,523
+     - ``full-p4c.rst``
+   * - full-p4c eco2
+     - ``101ac97``
+     - 4
+     - eco stage again on the routed database of full-p4c, with parasitics read back (flow's extracted timing)
+     - 139,298 (synthesis)
+     - +0.6
+     - 0
+     - -8
+     - 0
+     - 0 from the router
      -
-     - 
      - ``full-p4c.rst``
    * - place-p4d
      - ``101ac97``
@@ -80,3 +93,15 @@ and DRC count are empty until routing. Area is the standard-cell area at the sta
      -
      -
      - ``place-p4d.rst``
+   * - place-p4e
+     - ``101ac97``
+     - 4
+     - detailed placement, clean run of the committed flow
+     - 139,298 (synthesis)
+     - -4
+     - -0.02
+     - -12
+     -
+     -
+     -
+     - ``place-p4e.rst``

@@ -9,28 +9,35 @@ payload, SFN, half-frame bit, SSB index and CRC status. Configuration and status
 register ring with its own clock. The block is SystemVerilog, implemented flat on ASAP7 at
 800 MHz with OpenROAD-flow-scripts and its own Tcl hooks, with 11 SRAM macros.
 
-![placed layout of run full-p4c](runs/place.png)
+![routed layout of run full-p4c, M3 to M6](runs/route.png)
 
-**Status: not signed off.** The first full pass (run `full-p4c`, RTL of commit `101ac97`) has
-scan chains, clock trees and global routing without overflow. Detailed routing had not finished
-when the run was stopped, so there is no routed database, no GDS and no complete sign-off
-run yet. Setup is within 29 ps after global routing; the clock trees miss their insertion and
-skew targets. Each figure below names the run that made it; run records are in
-`runs/`.
+**Status: not signed off.** The first full pass (run `full-p4c`, RTL of commit `101ac97`) is
+routed without violations, filled and streamed to GDS, and the complete sign-off run
+(`signoff-p4c`, every check in both modes at every corner) has been made on that GDS. Its verdict
+is FAIL: setup misses by 65 ps and hold by 10 ps, 45 pins break the slew limit and one clock pin
+the clock slew limit, the GDS breaks seven layout rules and loses 13 wire ends, and the gate-level
+bench tripped over the power-up state (mended since, and passing on the same netlists).
+Each miss stands in `signoff/pending` with its figure. The clock trees miss their insertion and
+skew targets. Each figure below names the run that made it; run records are in `runs/`, and
+`runs/signoff.csv` lists every item of the sign-off run.
 
 | target (specification) | measured | run |
 |---|---|---|
 | one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 cycles (0.81 of the budget); interval between results 2,994 | bench `workload`, commit `101ac97` |
-| core clock 1,250 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | placed WNS -106 ps; after the tree -1.1 ps; after global route -28.9 ps, TNS -0.97 ns (flow's estimates) | `full-p4c` |
-| hold at FF | +4.3 ps after global route and 3,336 hold buffers (flow's estimate, both corners) | `full-p4c` |
+| placed WNS within 5% of the 1,250 ps period at SS (-62 ps or better) | -3.8 ps, TNS -0.02 ns, clean run of the committed flow with setup repair at placement (full-p4c, placed before that repair, read -106 ps) | `place-p4e`, commit `df00de9` |
+| core clock 1,250 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, after routing | setup -65.4 ps, 113 endpoints, TNS -1.56 ns (`func`, SS) | `signoff-p4c` on `full-p4c` |
+| hold at FF | -9.6 ps, 65 endpoints, all on scan inputs (`func` and `shift`) | `signoff-p4c` on `full-p4c` |
 | about 50,000 cells (ceiling 100,000; a synthesized netlist of at most 150,000) | 139,298 cells after synthesis: the sign-off size check passes, 2.8 times the plan | `full-p4c` |
 | 2:1 outline at 46% starting utilization | die 351.000 x 175.500 um, core 346.680 x 168.480 um, 46.00% | `full-p4c` |
-| core clock insertion at most 350 ps, skew within 80 ps at SS | 386 to 505 ps, skew 119 ps (tree with the SRAM buffers, M5 estimate): **missed** | `full-p4c` |
-| ring clock, same targets | 188 to 206 ps, skew 18 ps | `full-p4c` |
-| routing on M2 to M7, M8 and M9 power only | global route without overflow, M2 44.5% and M3 39.7% used; detailed route not finished | `full-p4c` |
-| modes func and shift; full scan and clock gating | 16 chains stitched by location (15 x 935 or 936 on `clk`, 425 on `ring_clk`); scan shift simulation passes every chain of the placed netlist | `full-p4c` |
-| RTL lines and branches covered, 90% each | 100% and 100% with three listed exclusions | `signoff --only coverage` at `6daa229` |
-| equivalence, structure, crossings, size | pass on the tree database; `rtl` passes (64 random runs) | `signoff --only size,structure,crossings,equiv,rtl` on `full-p4c` |
+| final utilization (own check, at most 70%) | 42.05% (20,523 of 48,805 um2 outside the macros) | `full-p4c` |
+| SLVT share at most 32% of cells (own check) | 8.38% | `full-p4c` |
+| core clock insertion at most 350 ps, skew within 80 ps at SS (own check, extracted) | 365 to 481 ps, skew 116 ps: **missed** | `full-p4c` |
+| ring clock, same targets | 172 to 193 ps, skew 21 ps | `full-p4c` |
+| routing on M2 to M7, M8 and M9 power only | no global-route overflow (M2 44.5%, M3 39.7%); detailed route 0 violations after 6 passes | `full-p4c` |
+| layout rules and layout against netlist | 7 rules broken in the sampled windows; 13 wire ends missing from the GDS: **missed** | `signoff-p4c` |
+| modes func and shift; full scan and clock gating | 16 chains stitched by location (15 x 935 or 936 on `clk`, 425 on `ring_clk`); the scan shift simulation of the final netlist passes every chain | `full-p4c` |
+| RTL lines and branches covered, 90% each | 100% and 100% with three listed exclusions | `signoff-p4c` |
+| supply grid and drop, power | pass | `signoff-p4c` |
 
 ## What is closed and open
 
@@ -38,35 +45,52 @@ Closed: the specification, interface specification and design-review table; the 
 reference model with 26 generated SSB cases; the whole RTL at full size; the self-checking
 top-level bench (11 runs, results and ring status compared bit-exactly with the model) and unit
 benches; coverage; constraints for `func` and `shift`; the flow from synthesis to GDS with its
-own hooks for floorplan, macros, pins, grid, scan swap and stitching, clock trees, SRAM clock
-buffers and a threshold-swap eco on the routed database; the project's own sign-off scripts
-(starting and final utilization, SLVT share, clock insertion and skew, four-state reset
-simulation, scan shift simulation), each with a self-test that shows it failing on a bad input.
+own hooks for floorplan, macros, pins, grid, scan swap and stitching, setup repair at placement,
+clock trees, SRAM clock buffers and a threshold-swap eco on the routed database; the project's
+own sign-off scripts (starting and final utilization, SLVT share, clock insertion and skew,
+four-state reset simulation, scan shift simulation), each with a self-test that shows it failing
+on a bad input; a routed, filled GDS of the full design and a complete sign-off run of it.
 
 RTL freeze: the RTL is frozen at commit `101ac97`. From here an RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`.
 
 Open:
 
-- Detailed routing, fill, GDS and the complete sign-off run of `full-p4c`. At 12 threads the
-  router's first pass took 40 minutes, used the machine's whole 47 GB and ended with about
-  45,000 violations; the next run should use 8 threads and restart from `5_1_grt.odb`
-  (`make route`). The eco stage (`flow/eco.tcl`) has run only on a small test block.
-- Clock insertion and skew. The tree builder puts the 136 clock gates on a tree of their own and
-  delays the 1,480 ungated registers to meet them; the registers spread over 119 ps
-  (`runs/full-p4c.rst`).
+- Sign-off misses of `signoff-p4c`, each in `signoff/pending`:
+  - setup -65 ps on the leaf loop's path-metric and penalty registers. The eco stage of that run
+    timed the design without its wires (extraction fills the database, and the stage never read
+    the parasitics back), and its 1,478 swaps to slower flavours cost setup. The eco now reads the
+    extracted parasitics for each corner and stops when a driver with loads has none. Rerun on the
+    same routed database, it took setup from -14.6 ps to +0.6 ps (flow's extracted timing),
+    with hold at -8.4 ps; that database has not been through sign-off yet.
+  - hold -9.6 ps on 65 scan inputs. The eco swaps flavours only, and the hold buffers on these
+    paths are already the slowest flavour.
+  - slew: 45 pins over 320 ps at SS, the worst a scan output's port buffer (384 ps) and the
+    `SE` pins of the result registers. The flow repairs to the Liberty limit with no margin.
+  - layout rules M2.S.6, M3.S.6, M6.W.2, V1.M2.EN.2, V1.S.3 and V7.M7.EN.1, in the sampled windows;
+    and 13 M2 wire ends, 3 to 9 nm long, that are in the database but not in the GDS. The flow's
+    GDS merge reads the DEF, where the router writes such an end as a zero-extension point after a
+    collinear segment. The rules' cause is not yet found.
+  - one clock pin over the 60 ps clock slew limit at TT (90 ps): a flop 118 um from the rest of
+    its clock-gate branch.
+- Gate-level simulation failed in `signoff-p4c`: every run stopped at 1.6 ns on a result offered
+  before the first reset had reached the core, from a random or all-ones start. The bench watched
+  the streams during the first reset's synchronizer delay; it now watches them from the first
+  reset on, as the interface specification now states. With that bench the gate-level check
+  passes on the same two netlists, 22 of 22 runs (`signoff --only gatesim`, run `sig-gatesim`).
+- Clock insertion and skew (own check `clock_tree`). The tree builder puts the 136 clock gates on
+  a tree of their own and delays the ungated registers to meet them; after routing the registers
+  spread over 116 ps (`runs/full-p4c.rst`). A tree of SLVT buffers lowered the earliest arrival
+  by about 45 ps on a tree-only run but did not narrow the spread.
 - Cell count: 2.8 times the planned 50,000 (`runs/trial-p8.rst`).
 - Three mutants survive the draws (21 of `all`, 92 and 102 of `control`). Reading the netlist and
   the RTL shows that none of them can change an output: 21 flips a bit of a table copy that no
   input selects, 92 adds LLR macro reads whose data is never captured, and 102 resets a stage-7
   pointer only in cycles where it is not read (the last rests on a probe over 40 decodes, not on
   a proof). No bench test can catch them, so they stay listed; both draws pass their bars.
-- CI takes far longer than the 20 minutes aimed at: synthesis alone takes about 30 minutes and
-  global placement about 25.
-
-`signoff/pending` lists the sign-off misses; so far it holds the clock tree's, under the own key
-`clock_tree`. The early checks pass on the placed database (`signoff --early`, 5 of 5), as do
-the floorplan and scan check (91 of 91, with the 16 chains traced) and the flow gate.
+- CI takes far longer than the 20 minutes aimed at: synthesis alone takes about 35 minutes and
+  global placement about 27 (`place-p4e`).
+- Detailed routing needs 48 GB at 10 or 12 threads, the machine's whole memory plus swap.
 
 ## Building and testing
 
