@@ -50,7 +50,7 @@ early: place
 # the whole sign-off: the flow to GDS from a clean checkout, the command in both modes at every
 # corner, then the project's own scripts; build/signoff_full/report.json holds the verdict
 signoff: finish
-	signoff run signoff/pbch.toml -D results=$(FLOW_RESULTS) -j 8 --out build/signoff_full; \
+	signoff run signoff/pbch.toml -D results=$(FLOW_RESULTS) -j 8 --record --out build/signoff_full; \
 	  status=$$?; scripts/own_checks.sh $(FLOW_RESULTS) build/own_checks_run || status=1; exit $$status
 
 # flow

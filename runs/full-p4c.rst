@@ -185,7 +185,7 @@ Sign-off run ``signoff-p4c``
 ----------------------------
 
 ``signoff run signoff/pbch.toml -D results=build/dev/results/asap7/pbch/base -j 12`` on the GDS of
-the blind eco, with the configuration of ``df00de9``; every item is in ``runs/signoff.csv``.
+the blind eco, with the configuration of ``df00de9``; every item is in ``runs/signoff-p4c-items.csv``. The run was made without ``--record``, so its ``record`` check failed: ``runs/signoff.csv`` has no row yet.
 
 .. code-block:: text
 
@@ -199,6 +199,18 @@ the blind eco, with the configuration of ``df00de9``; every item is in ``runs/si
    FAIL  drc          2 of 9    gds/wires; M2.S.6 567, M3.S.6 3,166, M6.W.2 496, V1.M2.EN.2 38,062,
                                 V1.S.3 18, V7.M7.EN.1 82 markers in 130 of 648 windows
    FAIL  clocks       14 of 16  slew/TT: 90 ps at u_ingest.tw_bank/CLK (at most 60)
+   FAIL  routing      5 of 24   Min_Area M2 37,123, M3 2,313, M4 1,509, M5 395, M6 51; Corner_Spacing
+                                M2 1,667, M3 11,118, M4 1,784, M5 107; a few end-of-line and spacing
+                                markers. note: no wire has a patch: extract_parasitics drops them
+   ERROR record       0 of 1    runs/signoff.csv has no row: the run was made without --record
+   N/A   frozen rebuilt antenna levels faults;  PASS goals
+
+The router ended with no violation, and the database it wrote (``5_2_route.odb``) holds its
+patches. The eco stage ran ``extract_parasitics`` in the flow's session and the stage then wrote
+that database on; extraction had dropped every patch. The missing patches explain the minimum-area
+markers and most likely the corner-spacing and V1 enclosure markers as well. The eco now extracts
+a written copy in a session of its own. Patches counted in the databases (wire rectangles, by
+``odb.dbWireDecoder``): 261,670 in ``5_2_route.odb``, 0 in ``6_final.odb``.
 
 The worst setup path (SS, ``func``) runs from ``u_dec.g_betal[1].bits[0][1]`` to
 ``u_dec.metric[1][35]``; the worst hold path (FF) from ``u_ctrl.g_tag[1].best_score_q[18]`` through

@@ -66,7 +66,7 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      - -1.56
      - -10
      - 0
-     - 0 from the router; 7 rules of sign-off's deck
+     - 0 from the router; after the eco 56,118 routing-check markers (patches lost) and 6 rules of sign-off's deck
      - 20,523
      - ``full-p4c.rst``
    * - full-p4c eco2

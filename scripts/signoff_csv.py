@@ -1,6 +1,8 @@
-"""Write runs/signoff.csv from a sign-off report: one row per item of every check.
+"""List every item of every check of a sign-off report in a CSV file.
 
-usage: python3 scripts/signoff_csv.py build/signoff_full/report.json runs/signoff.csv
+usage: python3 scripts/signoff_csv.py build/signoff_full/report.json runs/RUN-items.csv
+
+runs/signoff.csv itself belongs to the sign-off command, which writes it on a run with --record.
 """
 import csv
 import json

@@ -12,14 +12,15 @@ register ring with its own clock. The block is SystemVerilog, implemented flat o
 ![routed layout of run full-p4c, M3 to M6](runs/route.png)
 
 **Status: not signed off.** The first full pass (run `full-p4c`, RTL of commit `101ac97`) is
-routed without violations, filled and streamed to GDS, and the complete sign-off run
+routed (the router ended with no violation), filled and streamed to GDS, and the complete sign-off run
 (`signoff-p4c`, every check in both modes at every corner) has been made on that GDS. Its verdict
 is FAIL: setup misses by 65 ps and hold by 10 ps, 45 pins break the slew limit and one clock pin
-the clock slew limit, the GDS breaks seven layout rules and loses 13 wire ends, and the gate-level
+the clock slew limit, the eco stage lost the router's patches (minimum-area and spacing markers),
+the GDS breaks six layout rules and loses 13 wire ends, the figures were not recorded, and the gate-level
 bench tripped over the power-up state (mended since, and passing on the same netlists).
 Each miss stands in `signoff/pending` with its figure. The clock trees miss their insertion and
 skew targets. Each figure below names the run that made it; run records are in `runs/`, and
-`runs/signoff.csv` lists every item of the sign-off run.
+`runs/signoff-p4c-items.csv` lists every item of the sign-off run. That run was made without `--record`, so `runs/signoff.csv`, the command's own record of figures, is not written yet (`make signoff` now records).
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -34,7 +35,7 @@ skew targets. Each figure below names the run that made it; run records are in `
 | core clock insertion at most 350 ps, skew within 80 ps at SS (own check, extracted) | 365 to 481 ps, skew 116 ps: **missed** | `full-p4c` |
 | ring clock, same targets | 172 to 193 ps, skew 21 ps | `full-p4c` |
 | routing on M2 to M7, M8 and M9 power only | no global-route overflow (M2 44.5%, M3 39.7%); detailed route 0 violations after 6 passes | `full-p4c` |
-| layout rules and layout against netlist | 7 rules broken in the sampled windows; 13 wire ends missing from the GDS: **missed** | `signoff-p4c` |
+| layout rules and layout against netlist | 6 rules of the deck broken in the sampled windows, and the routing check's minimum-area and spacing markers after the eco lost the router's patches; 13 wire ends missing from the GDS: **missed** | `signoff-p4c` |
 | modes func and shift; full scan and clock gating | 16 chains stitched by location (15 x 935 or 936 on `clk`, 425 on `ring_clk`); the scan shift simulation of the final netlist passes every chain | `full-p4c` |
 | RTL lines and branches covered, 90% each | 100% and 100% with three listed exclusions | `signoff-p4c` |
 | supply grid and drop, power | pass | `signoff-p4c` |
@@ -67,7 +68,12 @@ Open:
     paths are already the slowest flavour.
   - slew: 45 pins over 320 ps at SS, the worst a scan output's port buffer (384 ps) and the
     `SE` pins of the result registers. The flow repairs to the Liberty limit with no margin.
-  - layout rules M2.S.6, M3.S.6, M6.W.2, V1.M2.EN.2, V1.S.3 and V7.M7.EN.1, in the sampled windows;
+  - routing rules: 37,123 minimum-area markers on M2 and 18,995 more on other layers and rules.
+    Sign-off found no router patch in the database: the eco stage ran `extract_parasitics` in the
+    flow's session, which drops them, and then wrote that database on. The eco now extracts a
+    written copy in a session of its own.
+  - layout rules M2.S.6, M3.S.6, M6.W.2, V1.M2.EN.2, V1.S.3 and V7.M7.EN.1, in the sampled windows
+    (the dropped patches likely explain the first ones, not yet confirmed);
     and 13 M2 wire ends, 3 to 9 nm long, that are in the database but not in the GDS. The flow's
     GDS merge reads the DEF, where the router writes such an end as a zero-extension point after a
     collinear segment. The rules' cause is not yet found.
