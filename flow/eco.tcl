@@ -4,11 +4,25 @@
 # take faster cells, hold paths slower ones where the setup slack through the cell allows it.
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-# extraction fills the database only: timing sees the wires once they are read back, for each corner
+# extraction runs in a session of its own: extract_parasitics drops the router's patches from the
+# database it works on, and this stage writes that database on. it reads a copy as routed.
+set eco_odb [file join $::env(RESULTS_DIR) 5_3_eco_routed.odb]
 set eco_spef [file join $::env(RESULTS_DIR) 5_3_eco.spef]
-write_spef $eco_spef
+set eco_rcx [file join $::env(RESULTS_DIR) 5_3_eco_rcx.tcl]
+write_db $eco_odb
+set handle [open $eco_rcx w]
+puts $handle "read_db {$eco_odb}"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+puts $handle "write_spef {$eco_spef}"
+close $handle
+file delete -force $eco_spef
+exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) $eco_rcx >@ stdout 2>@ stderr
+if {![file exists $eco_spef]} {
+  utl::error FLW 930 "eco: extraction wrote no parasitics"
+}
+file delete -force $eco_odb
+# timing sees the wires once they are read back, for each corner
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef
 }

@@ -211,6 +211,10 @@ that database on; extraction had dropped every patch. The missing patches explai
 markers and most likely the corner-spacing and V1 enclosure markers as well. The eco now extracts
 a written copy in a session of its own. Patches counted in the databases (wire rectangles, by
 ``odb.dbWireDecoder``): 261,670 in ``5_2_route.odb``, 0 in ``6_final.odb``.
+With the extraction in its own session (``build/eco3``, the eco stage alone on a copy of
+``5_2_route.odb``, 8 threads, 12 min 37 s) the stage reads and swaps as before (setup -14.58 to
++0.59 ps, hold -8.35 ps) and its ``5_3_fillcell.odb`` keeps all 261,670 patches. The databases of
+``build/eco2`` were written by the earlier eco and have none.
 
 The worst setup path (SS, ``func``) runs from ``u_dec.g_betal[1].bits[0][1]`` to
 ``u_dec.metric[1][35]``; the worst hold path (FF) from ``u_ctrl.g_tag[1].best_score_q[18]`` through
