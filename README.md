@@ -61,9 +61,11 @@ Open:
   - setup -65 ps on the leaf loop's path-metric and penalty registers. The eco stage of that run
     timed the design without its wires (extraction fills the database, and the stage never read
     the parasitics back), and its 1,478 swaps to slower flavours cost setup. The eco now reads the
-    extracted parasitics for each corner and stops when a driver with loads has none. Rerun on the
-    same routed database, it took setup from -14.6 ps to +0.6 ps (flow's extracted timing),
-    with hold at -8.4 ps; that database has not been through sign-off yet.
+    extracted parasitics for each corner, stops when a driver with loads has none, and extracts
+    a written copy in a session of its own so that the router's patches stay. Rerun on the same
+    routed database (run `eco3`), it took setup from -14.6 ps to +0.6 ps (flow's extracted
+    timing), with hold at -8.4 ps, and kept all 261,670 patches; that database has not been
+    filled, streamed or signed off yet.
   - hold -9.6 ps on 65 scan inputs. The eco swaps flavours only, and the hold buffers on these
     paths are already the slowest flavour.
   - slew: 45 pins over 320 ps at SS, the worst a scan output's port buffer (384 ps) and the
