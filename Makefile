@@ -62,7 +62,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pbch/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco finish power-sources check-utilization-start check-utilization check-slvt check-clock-tree own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-selftest own-checks place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
+.PHONY: synth floorplan place cts route eco finish gds-patch gds-patch-selftest power-sources check-utilization-start check-utilization check-slvt check-clock-tree own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-selftest own-checks place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
 
 synth:
 	$(ORFS) synth
@@ -89,9 +89,21 @@ route: cts
 eco:
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# fill, final report and GDS
+# fill, final report and GDS. the flow's DEF-to-GDS merge drops a few short wire ends
+# (scripts/gds_wire_patch.py), so 6_final.gds is the merged GDS with the database's missing
+# wire shapes drawn in
 finish: route
 	$(ORFS) finish
+	$(MAKE) gds-patch
+
+gds-patch-selftest:
+	tests/cases/gds_patch/selftest.sh
+
+gds-patch:
+	WIRE_ODB=$(FLOW_RESULTS)/6_final.odb WIRE_OUT=$(FLOW_RESULTS)/6_final.wires \
+	  openroad -python -exit -no_splash scripts/wire_shapes.py
+	$${PYTHON_EXE:-python3} scripts/gds_wire_patch.py $(FLOW_RESULTS)/6_final.wires \
+	  $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_final.gds
 
 # supply feed points under the bump array, for sign-off's drop analysis (signoff/pbch.power.toml)
 power-sources:

@@ -45,6 +45,7 @@ step cases make check-cases
 step units make unit
 step fourstate make fourstate-selftest
 step scan_shift_selftest make scan-shift-selftest
+step gds_patch_selftest make gds-patch-selftest
 
 # the function checks run beside the flow, which takes most of the time
 signoff run signoff/pbch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function \
