@@ -549,7 +549,11 @@ Power grid
 
 M6 and M8 both run east-west and M7 carries no supply, so M8 lands on the M5 straps through
 stacked vias placed in the gaps between M6 pairs. The upper connections use explicit cut
-pitches, because the default via arrays break the V6 and V8 spacing rules. The macros' M4
+pitches, because the default via arrays break the V6 and V8 spacing rules. Over the full
+1.6 um of an M8 strap such a stack has M6 pads 1.5 um long across M6's direction, over that
+layer's 640 nm maximum width, and its end V7 cuts lie flush with their M7 pad; the eco stage on
+the routed database (``flow/pdn_vias.tcl``) therefore replaces each stack by one of seven cut
+rows (522 nm of M6) with 11 nm of M7 beyond the end cuts, at the same place. The macros' M4
 supply bars are tied to the M5 straps that run over them.
 
 For IR analysis the supply is fed from the bump array above the block: one bump a rail every

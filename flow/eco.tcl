@@ -78,10 +78,10 @@ set slower {SL L L R}
 
 # data-path cells of the failing paths, from the launching register to the endpoint. names are
 # collected before any swap, since a swap replaces the cell's pins.
-proc eco_path_cells {min_max} {
+proc eco_path_cells {min_max {slack_max 0}} {
   # path objects do not survive a property query, so their pins are listed first
   set paths {}
-  foreach path_end [find_timing_paths -path_delay $min_max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay $min_max -slack_max $slack_max -group_path_count 5000 -endpoint_path_count 1] {
     lappend paths [[$path_end path] pins]
   }
   set names [dict create]
@@ -105,9 +105,61 @@ proc eco_path_cells {min_max} {
   return $names
 }
 
+# one cell a failing hold path: of its data-path cells that a slower flavour exists for, the one
+# with the most setup slack, if that clears the bar. one cell a path and round keeps several swaps
+# from adding up on one setup path.
+proc eco_hold_picks {margin bar steps} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+    lappend paths [[$path_end path] pins]
+  }
+  set picks [dict create]
+  foreach pins $paths {
+    set best ""
+    set best_slack $bar
+    foreach pin $pins {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set port [$pin liberty_port]
+      if {$port != "NULL" && [get_property $port is_clock]} {
+        break
+      }
+      if {![$pin is_driver]} {
+        continue
+      }
+      set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
+      if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] || ![dict exists $steps $flavour]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack > $best_slack} {
+        set best [get_full_name [$pin instance]]
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} {
+      dict set picks $best 1
+    }
+  }
+  return [list [llength $paths] [dict keys $picks]]
+}
+
+# timing names a cell or pin with plain brackets; the database keeps them escaped. eco_swap
+# takes either form.
+proc eco_db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_swap {name steps} {
-  set cell [get_cells $name]
-  set inst [sta::sta_to_db_inst $cell]
+  set block [[[ord::get_db] getChip] getBlock]
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    set inst [$block findInst [eco_db_name $name]]
+  }
+  if {$inst == "NULL"} {
+    utl::error FLW 935 "eco: cell $name not found"
+  }
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour] || ![dict exists $steps $flavour]} {
     return 0
@@ -133,22 +185,107 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
-# hold: slower cells where setup keeps 60 ps through them
-for {set round 0} {$round < 6} {incr round} {
-  set cells [eco_path_cells min]
-  set swapped 0
-  dict for {name setup_slack} $cells {
-    if {$setup_slack > 60.0} {
-      incr swapped [eco_swap $name $slower]
+# slew: a pin within the margin of its limit has its net's driver take the fastest flavour. the
+# margin stands in for the difference between this extraction and sign-off's; the limit is
+# tightened for this session only (this stage writes no constraints).
+set fastest {R SL L SL}
+set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 300}]
+set_max_transition $slew_limit [current_design]
+for {set round 0} {$round < 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  set pins 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr pins
+    # the report may print a name with its brackets escaped or plain
+    set block [[[ord::get_db] getChip] getBlock]
+    set plain [string map {\\[ [ \\] ]} $name]
+    set net "NULL"
+    set iterm [$block findITerm [eco_db_name $plain]]
+    if {$iterm != "NULL"} {
+      set net [$iterm getNet]
+    } else {
+      set bterm [$block findBTerm $plain]
+      if {$bterm != "NULL"} {
+        set net [$bterm getNet]
+      }
+    }
+    if {$net == "NULL"} {
+      utl::error FLW 934 "eco: slew violation on $name, whose net is not found"
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set drivers [[$driver getInst] getName] 1
+      }
     }
   }
-  utl::report "eco: hold round $round, [dict size $cells] cells on failing paths, $swapped slower"
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    incr swapped [eco_swap $name $fastest]
+  }
+  utl::report "eco: slew round $round, $pins pins over $slew_limit ps, [dict size $drivers] drivers, $swapped faster"
   if {$swapped == 0} {
     break
   }
 }
 
+# hold: a slower cell on every path within the hold margin, where setup keeps the bar through it.
+# this stage times with the routed parasitics, which read setup within a picosecond of sign-off
+# (run eco3), so the bar need only cover that.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
+set setup_bar [expr {[info exists ::env(ECO_SETUP_BAR)] ? $::env(ECO_SETUP_BAR) : 20}]
+set held_slow [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  lassign [eco_hold_picks $hold_margin $setup_bar $slower] paths picks
+  set swapped 0
+  foreach name $picks {
+    incr swapped [eco_swap $name $slower]
+    dict set held_slow $name 1
+  }
+  utl::report "eco: hold round $round, $paths paths within $hold_margin ps, $swapped cells slower"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# setup again, where the hold swaps added up: faster cells, but none that hold took slower
+for {set round 0} {$round < 4} {incr round} {
+  set cells [eco_path_cells max]
+  set swapped 0
+  foreach name [dict keys $cells] {
+    if {![dict exists $held_slow $name]} {
+      incr swapped [eco_swap $name $faster]
+    }
+  }
+  utl::report "eco: setup recovery round $round, [dict size $cells] cells on failing paths, $swapped faster"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# slew left over the Liberty limit itself
+set_max_transition 320 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+utl::report "eco: [regexp -all -line {\(VIOLATED\)$} $report] pins over their slew limit after the eco"
+
 utl::report "eco: after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+write_db [file join $::env(RESULTS_DIR) 5_3_eco_swapped.odb]
+# what the swaps could not mend takes new cells and a detailed route over the whole design
+# (flow/eco_cells.tcl), when PBCH_ECO_NEW_CELLS is 1. without it, the supply via stacks are
+# shortened here (flow/pdn_vias.tcl).
+if {[info exists ::env(PBCH_ECO_NEW_CELLS)] && $::env(PBCH_ECO_NEW_CELLS)} {
+  source [file join [file dirname [info script]] eco_cells.tcl]
+} else {
+  source [file join [file dirname [info script]] pdn_vias.tcl]
+}
