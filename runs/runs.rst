@@ -105,3 +105,39 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      -
      -
      - ``place-p4e.rst``
+   * - full-p4c eco3
+     - ``101ac97``
+     - 4
+     - eco stage with the extraction in a session of its own, fill and GDS; complete sign-off run ``signoff-eco3``, figures from sign-off
+     - 139,298 (synthesis)
+     - +0.6
+     - 0
+     - -2
+     - 0
+     - 0 from the router and the routing check; deck: M6.W.2 496, V7.M7.EN.1 82 in the sampled windows
+     - 20,316 (sign-off)
+     - ``eco-p4c.rst``
+   * - full-p4c eco4
+     - ``101ac97``
+     - 4
+     - new cells on eco3's swapped database (606); detailed route stopped at 20% of its first pass
+     - 139,298 (synthesis)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco-p4c.rst``
+   * - full-p4c eco5
+     - ``101ac97``
+     - 4
+     - eco stage with slew and hold swaps and the shortened supply via stacks, fill and GDS; complete sign-off run ``signoff-eco5``
+     - 139,298 (synthesis)
+     - +0.6
+     - 0
+     - -0.09
+     - 0
+     - 0 from the router and the routing check; deck: no judged marker in the sampled windows
+     - 20,316 (sign-off)
+     - ``eco-p4c.rst``

@@ -12,33 +12,35 @@ register ring with its own clock. The block is SystemVerilog, implemented flat o
 ![routed layout of run full-p4c, M3 to M6](runs/route.png)
 
 **Status: not signed off.** The first full pass (run `full-p4c`, RTL of commit `101ac97`) is
-routed (the router ended with no violation), filled and streamed to GDS, and the complete sign-off run
-(`signoff-p4c`, every check in both modes at every corner) has been made on that GDS. Its verdict
-is FAIL: setup misses by 65 ps and hold by 10 ps, 45 pins break the slew limit and one clock pin
-the clock slew limit, the eco stage lost the router's patches (minimum-area and spacing markers),
-the GDS breaks six layout rules and loses 13 wire ends, the figures were not recorded, and the gate-level
-bench tripped over the power-up state (mended since, and passing on the same netlists).
-Each miss stands in `signoff/pending` with its figure. The clock trees miss their insertion and
-skew targets. Each figure below names the run that made it; run records are in `runs/`, and
-`runs/signoff-p4c-items.csv` lists every item of the sign-off run. That run was made without `--record`, so `runs/signoff.csv`, the command's own record of figures, is not written yet (`make signoff` now records).
+routed (the router ended with no violation), and its eco stage, filled GDS and complete sign-off
+run have been made again on the same routed database (run `eco5`, flow of commit `be52f6c`;
+sign-off run `signoff-eco5`, every check in both modes at every corner, recorded with
+`--record` in `runs/signoff.csv`). Its verdict is FAIL on one hold endpoint that misses by
+0.09 ps; the slew limit (13 pins at SS) and the clock slew limit (one clock pin) stand open;
+setup, layout rules, layout against netlist, the routing check, drop and the gate-level bench
+pass. Each miss stands in `signoff/pending` with its figure. The clock trees miss their insertion
+and skew targets (own check). Each figure below names the run that made it; run records are in
+`runs/`, and `runs/signoff-eco5-items.csv` lists every item of the sign-off run.
 
 | target (specification) | measured | run |
 |---|---|---|
 | one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 cycles (0.81 of the budget); interval between results 2,994 | bench `workload`, commit `101ac97` |
 | placed WNS within 5% of the 1,250 ps period at SS (-62 ps or better) | -3.8 ps, TNS -0.02 ns, clean run of the committed flow with setup repair at placement (full-p4c, placed before that repair, read -106 ps) | `place-p4e`, commit `df00de9` |
-| core clock 1,250 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, after routing | setup -65.4 ps, 113 endpoints, TNS -1.56 ns (`func`, SS) | `signoff-p4c` on `full-p4c` |
-| hold at FF | -9.6 ps, 65 endpoints, all on scan inputs (`func` and `shift`) | `signoff-p4c` on `full-p4c` |
+| core clock 1,250 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, after routing | setup met, +0.59 ps (`func`, SS) | `signoff-eco5` on `eco5` |
+| hold at FF | -0.09 ps, 1 endpoint (a scan input, `func` and `shift`): **missed** | `signoff-eco5` on `eco5` |
+| slew at most 320 ps (Liberty) | 13 pins over at SS, 8 at TT, 26 at FF, worst 343 ps on the scan enable of the result registers: **open** | `signoff-eco5` on `eco5` |
+| clock slew at most 60 ps at TT | 90 ps at one of 14,458 clock pins: **open** | `signoff-eco5` on `eco5` |
 | about 50,000 cells (ceiling 100,000; a synthesized netlist of at most 150,000) | 139,298 cells after synthesis: the sign-off size check passes, 2.8 times the plan | `full-p4c` |
 | 2:1 outline at 46% starting utilization | die 351.000 x 175.500 um, core 346.680 x 168.480 um, 46.00% | `full-p4c` |
-| final utilization (own check, at most 70%) | 42.05% (20,523 of 48,805 um2 outside the macros) | `full-p4c` |
-| SLVT share at most 32% of cells (own check) | 8.38% | `full-p4c` |
-| core clock insertion at most 350 ps, skew within 80 ps at SS (own check, extracted) | 365 to 481 ps, skew 116 ps: **missed** | `full-p4c` |
-| ring clock, same targets | 172 to 193 ps, skew 21 ps | `full-p4c` |
+| final utilization (own check, at most 70%) | 42.05% (20,523 of 48,805 um2 outside the macros) | `eco5` |
+| SLVT share at most 32% of cells (own check) | 8.52% | `eco5` |
+| core clock insertion at most 350 ps, skew within 80 ps at SS (own check, extracted) | 365 to 481 ps, skew 116 ps: **missed** | `eco5` (tree of `full-p4c`) |
+| ring clock, same targets | 172 to 193 ps, skew 21 ps | `eco5` |
 | routing on M2 to M7, M8 and M9 power only | no global-route overflow (M2 44.5%, M3 39.7%); detailed route 0 violations after 6 passes | `full-p4c` |
-| layout rules and layout against netlist | 6 rules of the deck broken in the sampled windows, and the routing check's minimum-area and spacing markers after the eco lost the router's patches; 13 wire ends missing from the GDS: **missed** | `signoff-p4c` |
-| modes func and shift; full scan and clock gating | 16 chains stitched by location (15 x 935 or 936 on `clk`, 425 on `ring_clk`); the scan shift simulation of the final netlist passes every chain | `full-p4c` |
-| RTL lines and branches covered, 90% each | 100% and 100% with three listed exclusions | `signoff-p4c` |
-| supply grid and drop, power | pass | `signoff-p4c` |
+| layout rules and layout against netlist | deck: no judged marker in the 130 sampled windows; no wire missing from the GDS; metal and vias traced to the pins with no short or open (the kit has no LVS deck) | `signoff-eco5` on `eco5` |
+| modes func and shift; full scan and clock gating | 16 chains stitched by location (15 x 935 or 936 on `clk`, 425 on `ring_clk`); the scan shift simulation of the final netlist passes every chain | `eco5` |
+| RTL lines and branches covered, 90% each | 100% and 100% with three listed exclusions | `signoff-eco5` |
+| supply grid and drop (at most 3%), power | pass; static drop 0.96% on VDD and 1.31% on VSS from the bump feed points | `signoff-eco5` |
 
 ## What is closed and open
 
@@ -47,45 +49,30 @@ reference model with 26 generated SSB cases; the whole RTL at full size; the sel
 top-level bench (11 runs, results and ring status compared bit-exactly with the model) and unit
 benches; coverage; constraints for `func` and `shift`; the flow from synthesis to GDS with its
 own hooks for floorplan, macros, pins, grid, scan swap and stitching, setup repair at placement,
-clock trees, SRAM clock buffers and a threshold-swap eco on the routed database; the project's
+clock trees, SRAM clock buffers and an eco stage on the routed database (flavour swaps for
+setup, slew and hold, read against the extracted wires, and supply via stacks shortened within
+the layout rules); a patch that draws into the GDS the wire ends that the DEF-to-GDS merge drops; the project's
 own sign-off scripts (starting and final utilization, SLVT share, clock insertion and skew,
 four-state reset simulation, scan shift simulation), each with a self-test that shows it failing
-on a bad input; a routed, filled GDS of the full design and a complete sign-off run of it.
+on a bad input; a routed, filled GDS of the full design and a complete, recorded sign-off run of it.
 
 RTL freeze: the RTL is frozen at commit `101ac97`. From here an RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`.
 
 Open:
 
-- Sign-off misses of `signoff-p4c`, each in `signoff/pending`:
-  - setup -65 ps on the leaf loop's path-metric and penalty registers. The eco stage of that run
-    timed the design without its wires (extraction fills the database, and the stage never read
-    the parasitics back), and its 1,478 swaps to slower flavours cost setup. The eco now reads the
-    extracted parasitics for each corner, stops when a driver with loads has none, and extracts
-    a written copy in a session of its own so that the router's patches stay. Rerun on the same
-    routed database (run `eco3`), it took setup from -14.6 ps to +0.6 ps (flow's extracted
-    timing), with hold at -8.4 ps, and kept all 261,670 patches; that database has not been
-    filled, streamed or signed off yet.
-  - hold -9.6 ps on 65 scan inputs. The eco swaps flavours only, and the hold buffers on these
-    paths are already the slowest flavour.
-  - slew: 45 pins over 320 ps at SS, the worst a scan output's port buffer (384 ps) and the
-    `SE` pins of the result registers. The flow repairs to the Liberty limit with no margin.
-  - routing rules: 37,123 minimum-area markers on M2 and 18,995 more on other layers and rules.
-    Sign-off found no router patch in the database: the eco stage ran `extract_parasitics` in the
-    flow's session, which drops them, and then wrote that database on. The eco now extracts a
-    written copy in a session of its own.
-  - layout rules M2.S.6, M3.S.6, M6.W.2, V1.M2.EN.2, V1.S.3 and V7.M7.EN.1, in the sampled windows
-    (the dropped patches likely explain the first ones, not yet confirmed);
-    and 13 M2 wire ends, 3 to 9 nm long, that are in the database but not in the GDS. The flow's
-    GDS merge reads the DEF, where the router writes such an end as a zero-extension point after a
-    collinear segment. The rules' cause is not yet found.
+- Sign-off misses of `signoff-eco5`, each in `signoff/pending`:
+  - hold -0.09 ps at `u_ctrl.last_best_score[16]`'s scan input, from
+    `u_ctrl.g_tag[1].best_score_q[18]` through one hold buffer. The eco's hold swaps found no cell
+    on that path with a slower flavour left and 20 ps of setup slack through it.
+  - slew: 13 pins over 320 ps at SS (8 at TT, 26 at FF), the scan enable pins of the result
+    registers (343 ps) and a few repair buffers. Their drivers already have the fastest flavour;
+    they need buffers, and new cells on the routed database cost a detailed route of the whole
+    design (run `eco4`, stopped at 20% of its first pass with the machine's memory full).
   - one clock pin over the 60 ps clock slew limit at TT (90 ps): a flop 118 um from the rest of
-    its clock-gate branch.
-- Gate-level simulation failed in `signoff-p4c`: every run stopped at 1.6 ns on a result offered
-  before the first reset had reached the core, from a random or all-ones start. The bench watched
-  the streams during the first reset's synchronizer delay; it now watches them from the first
-  reset on, as the interface specification now states. With that bench the gate-level check
-  passes on the same two netlists, 22 of 22 runs (`signoff --only gatesim`, run `sig-gatesim`).
+    its clock-gate branch. A clock buffer halfway needs the same detailed route.
+- The eco stage's detailed route for new cells (`flow/eco_cells.tcl`, `PBCH_ECO_NEW_CELLS = 1`)
+  has not run to its end; it is not part of the committed flow's default.
 - Clock insertion and skew (own check `clock_tree`). The tree builder puts the 136 clock gates on
   a tree of their own and delays the ungated registers to meet them; after routing the registers
   spread over 116 ps (`runs/full-p4c.rst`). A tree of SLVT buffers lowered the earliest arrival
@@ -104,13 +91,14 @@ Open:
 
 The test command is `make ci` (`.ci/run` calls it). It runs, with logs in `build/ci/`: the tool
 check, the model's self-test, the case check, the unit benches, the self-tests of the four-state
-and scan shift simulations, `signoff run --only lock,design,bench,coverage,mutants`, the flow
+and scan shift simulations and of the GDS wire patch, `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through placement, the flow gate (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan
 and scan check with its self-test. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`synth`, `floorplan`, `place`,
-`cts`, `route`, which ends with the eco stage, and `finish`), runs `signoff run
+`cts`, `route`, which ends with the eco stage, and `finish`, whose GDS gets the database's wire
+ends that the flow's DEF-to-GDS merge drops drawn back in by `scripts/gds_wire_patch.py`), runs `signoff run
 signoff/pbch.toml` in both modes at every corner, and then `scripts/own_checks.sh`: starting and
 final utilization, SLVT share, clock insertion and skew, the scan shift simulation of the final
 netlist and the four-state reset simulation. It takes several hours. The stages have targets of
