@@ -31,12 +31,6 @@ module pbch_polar_dec
   localparam logic [1:0] DEST_LANDING = 2'd2;
   localparam logic [1:0] DEST_RECORD = 2'd3;
 
-  localparam logic [2:0] SRC_ZERO = 3'd0;
-  localparam logic [2:0] SRC_STAGE5 = 3'd1;
-  localparam logic [2:0] SRC_V6 = 3'd2;
-  localparam logic [2:0] SRC_V7_LOW = 3'd3;
-  localparam logic [2:0] SRC_V7_HIGH = 3'd4;
-
   // first word of stage s in macros A and B, and of betaL stage s in the partial-sum macro
   function automatic logic [5:0] llr_base(input logic [3:0] stage);
     return 6'(64 - (1 << (stage - 2)));
@@ -413,13 +407,10 @@ module pbch_polar_dec
   logic [3:0] beta_stage;
   logic [5:0] beta_addr;
   logic       wb_read;
-  logic [3:0] wb_read_stage;
-  logic [1:0] wb_read_word;
   logic       wb_write;
   logic [2:0] wb_write_word;
   logic       wb_use_landing;
-  logic [2:0] wb_source;
-  logic [2:0] wb_load;
+  logic       wb_use_stage5;
   logic       record_write;
   logic       trace_read;
   logic [5:0] trace_addr;
@@ -462,16 +453,15 @@ module pbch_polar_dec
     end
   end
 
-  // beta of a completed left child into betaL of the stage above
+  // beta of a completed left child into betaL of the stage above. only stage 6 has arms that
+  // read betaL, because the walk for the K = 56 information set has no write-back of stage
+  // 5, 7 or 8 that is neither frozen nor an all-zero chain. the assertion below guards this
   always_comb begin
     wb_read = 1'b0;
-    wb_read_stage = 4'd6;
-    wb_read_word = '0;
     wb_write = 1'b0;
     wb_write_word = '0;
     wb_use_landing = 1'b0;
-    wb_source = SRC_ZERO;
-    wb_load = SRC_ZERO;
+    wb_use_stage5 = 1'b0;
     if (op_wb && wb_frozen) begin
       if (op_step < 6'(1 << (op_stage - 5))) begin
         wb_write = 1'b1;
@@ -482,116 +472,22 @@ module pbch_polar_dec
       if (op_step < 6'(1 << (op_stage - 5))) begin
         wb_write = 1'b1;
         wb_write_word = op_step[2:0];
-        wb_source = SRC_STAGE5;
+        wb_use_stage5 = 1'b1;
       end
     end else if (op_wb) begin
       case ({op_stage, op_step})
-        {4'd5, 6'd0}: begin
-          wb_write = 1'b1;
-          wb_source = SRC_STAGE5;
-        end
-        {4'd6, 6'd0}, {4'd7, 6'd0}, {4'd8, 6'd0}: begin
+        {4'd6, 6'd0}: begin
           wb_read = 1'b1;
         end
         {4'd6, 6'd2}: begin
           wb_write = 1'b1;
           wb_use_landing = 1'b1;
-          wb_source = SRC_STAGE5;
+          wb_use_stage5 = 1'b1;
         end
-        {4'd6, 6'd3}, {4'd7, 6'd6}: begin
-          wb_write = 1'b1;
-          wb_write_word = op_stage == 4'd6 ? 3'd1 : 3'd3;
-          wb_source = SRC_STAGE5;
-        end
-        {4'd7, 6'd1}, {4'd8, 6'd1}: begin
-          wb_read = 1'b1;
-          wb_read_stage = 4'd7;
-        end
-        {4'd7, 6'd2}, {4'd8, 6'd2}: begin
-          wb_read = 1'b1;
-          wb_read_stage = 4'd7;
-          wb_read_word = 2'd1;
-          wb_load = SRC_V6;
-        end
-        {4'd7, 6'd3}: begin
-          wb_write = 1'b1;
-          wb_use_landing = 1'b1;
-          wb_source = SRC_V6;
-        end
-        {4'd7, 6'd4}: begin
+        {4'd6, 6'd3}: begin
           wb_write = 1'b1;
           wb_write_word = 3'd1;
-          wb_use_landing = 1'b1;
-          wb_source = SRC_STAGE5;
-        end
-        {4'd7, 6'd5}: begin
-          wb_write = 1'b1;
-          wb_write_word = 3'd2;
-          wb_source = SRC_V6;
-        end
-        {4'd8, 6'd3}: begin
-          wb_read = 1'b1;
-          wb_read_stage = 4'd8;
-          wb_load = SRC_V7_LOW;
-        end
-        {4'd8, 6'd4}: begin
-          wb_read = 1'b1;
-          wb_read_stage = 4'd8;
-          wb_read_word = 2'd1;
-          wb_load = SRC_V7_HIGH;
-        end
-        {4'd8, 6'd5}: begin
-          wb_write = 1'b1;
-          wb_use_landing = 1'b1;
-          wb_source = SRC_V7_LOW;
-        end
-        {4'd8, 6'd6}: begin
-          wb_write = 1'b1;
-          wb_write_word = 3'd1;
-          wb_use_landing = 1'b1;
-          wb_source = SRC_V7_HIGH;
-        end
-        {4'd8, 6'd7}: begin
-          wb_read = 1'b1;
-          wb_read_stage = 4'd8;
-          wb_read_word = 2'd2;
-        end
-        {4'd8, 6'd8}: begin
-          wb_read = 1'b1;
-          wb_read_stage = 4'd8;
-          wb_read_word = 2'd3;
-        end
-        {4'd8, 6'd9}: begin
-          wb_write = 1'b1;
-          wb_write_word = 3'd2;
-          wb_use_landing = 1'b1;
-          wb_source = SRC_V6;
-        end
-        {4'd8, 6'd10}: begin
-          wb_write = 1'b1;
-          wb_write_word = 3'd3;
-          wb_use_landing = 1'b1;
-          wb_source = SRC_STAGE5;
-        end
-        {4'd8, 6'd11}: begin
-          wb_write = 1'b1;
-          wb_write_word = 3'd4;
-          wb_source = SRC_V7_LOW;
-        end
-        {4'd8, 6'd12}: begin
-          wb_write = 1'b1;
-          wb_write_word = 3'd5;
-          wb_source = SRC_V7_HIGH;
-        end
-        {4'd8, 6'd13}: begin
-          wb_write = 1'b1;
-          wb_write_word = 3'd6;
-          wb_source = SRC_V6;
-        end
-        {4'd8, 6'd14}: begin
-          wb_write = 1'b1;
-          wb_write_word = 3'd7;
-          wb_source = SRC_STAGE5;
+          wb_use_stage5 = 1'b1;
         end
         default: begin
         end
@@ -599,18 +495,16 @@ module pbch_polar_dec
     end
   end
 
-  // V6, V7 low and V7 high live in hold, result_low and result_high during a write-back
+  always_ff @(posedge clk) begin
+    if (rst_n && op_wb && !wb_frozen && !wb_zero_chain) begin
+      assert (op_stage == 4'd6);
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      logic [31:0] source;
-      case (wb_source)
-        SRC_STAGE5: source = stage5[l];
-        SRC_V6: source = hold[32*l +: 32];
-        SRC_V7_LOW: source = result_low[32*l +: 32];
-        SRC_V7_HIGH: source = result_high[32*l +: 32];
-        default: source = '0;
-      endcase
-      wb_data[32*l +: 32] = source ^ (wb_use_landing ? landing[64*l +: 32] : 32'd0);
+      wb_data[32*l +: 32] = (wb_use_stage5 ? stage5[l] : 32'd0)
+                            ^ (wb_use_landing ? landing[64*l +: 32] : 32'd0);
     end
   end
 
@@ -629,7 +523,7 @@ module pbch_polar_dec
       p_addr = beta_addr;
     end else if (wb_read) begin
       p_ce = 1'b1;
-      p_addr = beta_base(wb_read_stage) + 6'(wb_read_word);
+      p_addr = beta_base(4'd6);
     end else if (wb_write) begin
       p_ce = 1'b1;
       p_we = 1'b1;
@@ -660,7 +554,7 @@ module pbch_polar_dec
         psum_stage <= beta_stage;
       end else if (wb_read) begin
         psum_dest <= DEST_LANDING;
-        psum_stage <= wb_read_stage;
+        psum_stage <= 4'd6;
       end else begin
         psum_dest <= DEST_RECORD;
         psum_stage <= '0;
@@ -929,7 +823,7 @@ module pbch_polar_dec
     end
   end
 
-  // results for the macro writes, and the write-back words
+  // results for the macro writes, and the channel word held for macro B
   logic result_low_load;
   logic result_high_load;
   logic hold_load;
@@ -937,13 +831,9 @@ module pbch_polar_dec
   logic clk_result_high;
   logic clk_hold;
 
-  assign result_low_load = (fg_channel && (op_step < 6'd32))
-                           || (comp_valid && (comp_kind == TAG_LOW))
-                           || (wb_load == SRC_V7_LOW);
-  assign result_high_load = (fg_channel && (op_step < 6'd32))
-                            || (comp_valid && (comp_kind == TAG_HIGH))
-                            || (wb_load == SRC_V7_HIGH);
-  assign hold_load = fg_channel || (wb_load == SRC_V6);
+  assign result_low_load = (fg_channel && (op_step < 6'd32)) || (comp_valid && (comp_kind == TAG_LOW));
+  assign result_high_load = (fg_channel && (op_step < 6'd32)) || (comp_valid && (comp_kind == TAG_HIGH));
+  assign hold_load = fg_channel;
 
   pbch_clock_gate u_gate_result_low (
     .clk         (clk),
@@ -968,9 +858,7 @@ module pbch_polar_dec
 
   always_ff @(posedge clk_result_low) begin
     for (int l = 0; l < 8; l++) begin
-      if (path_wb[l]) begin
-        result_low[32*l +: 32] <= hold[32*l +: 32] ^ landing[64*l +: 32];
-      end else if (path_channel[l]) begin
+      if (path_channel[l]) begin
         result_low[32*l +: 32] <= {channel_llr[l][3], channel_llr[l][2], channel_llr[l][1], channel_llr[l][0]};
       end else begin
         result_low[32*l +: 32] <= {pe_out[l][3], pe_out[l][2], pe_out[l][1], pe_out[l][0]};
@@ -980,9 +868,7 @@ module pbch_polar_dec
 
   always_ff @(posedge clk_result_high) begin
     for (int l = 0; l < 8; l++) begin
-      if (path_wb[l]) begin
-        result_high[32*l +: 32] <= stage5[l] ^ landing[64*l +: 32];
-      end else if (path_channel[l]) begin
+      if (path_channel[l]) begin
         result_high[32*l +: 32] <= {channel_llr[l][7], channel_llr[l][6], channel_llr[l][5], channel_llr[l][4]};
       end else begin
         result_high[32*l +: 32] <= {pe_out[l][3], pe_out[l][2], pe_out[l][1], pe_out[l][0]};
@@ -992,7 +878,7 @@ module pbch_polar_dec
 
   always_ff @(posedge clk_hold) begin
     for (int l = 0; l < 8; l++) begin
-      hold[32*l +: 32] <= path_wb[l] ? (stage5[l] ^ landing[64*l +: 32]) : result_high[32*l +: 32];
+      hold[32*l +: 32] <= result_high[32*l +: 32];
     end
   end
 

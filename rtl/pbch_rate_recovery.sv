@@ -63,10 +63,6 @@ module pbch_rate_recovery (
     return X1_START[31 * (7 - int'(offset)) +: 31];
   endfunction
 
-  function automatic logic [30:0] x2_start(input logic [2:0] offset, input int bit_index);
-    return X2_START[31 * (79 - 10 * int'(offset) - bit_index) +: 31];
-  endfunction
-
   logic        start;
   logic        busy;
   logic        seed_load;
@@ -90,6 +86,7 @@ module pbch_rate_recovery (
   logic        capture_clk;
   logic [30:0] x1_q;
   logic [30:0] x2_q;
+  logic [309:0] x2_row;
   logic [30:0] x2_seed;
   logic [7:0]  x1_feedback;
   logic [7:0]  x2_feedback;
@@ -187,12 +184,15 @@ module pbch_rate_recovery (
     s2_last <= s1_last;
   end
 
-  // scrambling sequence start
+  // scrambling sequence start. the offset selects one row of the table for all ten bits,
+  // because a select for each bit would carry a copy of the table that its bit never reaches
+  assign x2_row = X2_START[310 * (7 - int'(offset_q)) +: 310];
+
   always_comb begin
     x2_seed = '0;
     for (int b = 0; b < 10; b++) begin
       if (cell_q[b]) begin
-        x2_seed = x2_seed ^ x2_start(offset_q, b);
+        x2_seed = x2_seed ^ x2_row[31 * (9 - b) +: 31];
       end
     end
   end

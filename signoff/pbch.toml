@@ -94,21 +94,3 @@ reason = "scan flops replace plain ones after the floorplan and 16 chains are st
 module = "pbch_ctrl"
 text = ["if (ingesting == 2'b11) begin"]
 reason = "ingest sends ssb_start and ssb_end through the same two flops from beats accepted in different cycles, so an SSB's end always reaches pbch_ctrl before the next SSB starts and never more than one bank is ingesting"
-
-[[coverage.exclude]]
-module = "pbch_polar_dec"
-text = ["{4'd5, 6'd0}: begin"]
-reason = "a stage-5 write-back has no betaL chain above it, so pbch_polar_seq always flags it as frozen or as a zero chain and the general arm is never selected"
-
-[[coverage.exclude]]
-module = "pbch_polar_dec"
-text = ["wb_write_word = op_stage == 4'd6 ? 3'd1 : 3'd3;",
-        "{4'd7, 6'd1}, {4'd8, 6'd1}: begin", "{4'd7, 6'd2}, {4'd8, 6'd2}: begin",
-        "{4'd7, 6'd3}: begin", "{4'd7, 6'd4}: begin", "{4'd7, 6'd5}: begin",
-        "{4'd8, 6'd3}: begin", "{4'd8, 6'd4}: begin", "{4'd8, 6'd5}: begin", "{4'd8, 6'd6}: begin",
-        "{4'd8, 6'd7}: begin", "{4'd8, 6'd8}: begin", "{4'd8, 6'd9}: begin", "{4'd8, 6'd10}: begin",
-        "{4'd8, 6'd11}: begin", "{4'd8, 6'd12}: begin", "{4'd8, 6'd13}: begin", "{4'd8, 6'd14}: begin",
-        "SRC_V6: source = hold[32*l +: 32];", "SRC_V7_LOW: source = result_low[32*l +: 32];",
-        "SRC_V7_HIGH: source = result_high[32*l +: 32];",
-        "if (path_wb[l]) begin", "hold[32*l +: 32] <= path_wb[l] ?"]
-reason = "the tree walk of pbch_polar_seq depends only on the K = 56 information set (TS 38.212, section 5.3.1.2), and that walk has no stage-7 or stage-8 write-back whose betaL chain is neither frozen nor all zero; these arms and the V6 and V7 words they load are never selected for any input"
