@@ -47,7 +47,10 @@ the plan and is handled the same way.
        counts through a core reset, and a held ``res_valid`` offered a stale word after reset.
      - high
      - Each domain's synchronized reset is in every clock-gate enable of that domain.
-     - ``core_reset``; the four-state reset simulation is not written yet
+     - ``core_reset``; the four-state reset simulation (``make fourstate``), in which every flop and
+       memory starts unknown and every control output must be 0 or 1 in each of the 200 ``clk``
+       cycles after both resets at their minimum lengths; its self-test in CI removes the reset of
+       ``res_valid`` and of the ring shift register and sees each copy fail
    * - R5
      - Toggle crossings lost or repeated transfers: two config writes and a core reset left the
        core on the default cell ID, two framing errors 2.5 ns apart flipped a toggle twice inside
@@ -57,7 +60,10 @@ the plan and is handled the same way.
        the configuration after its own reset; the status snapshot is held until acknowledged.
      - ``min_resets`` (two seeds): each reset alone and both at minimum length; a core reset at
        every even cycle 0 to 62 of a configuration transfer, a ring reset at each ring cycle 0 to 7
-       of one, and resets at random points of a status transfer (not yet every cycle of it)
+       of one; in a status transfer, a core reset starting in each ``clk`` cycle 0 to 89 after a
+       count change (odd cycles in one seed, even in the other) and a ring reset in each
+       ``ring_clk`` cycle 0 to 11 after one, which spans a whole handshake round trip at its
+       longest
    * - R6
      - The cycle figure as first defined measured queueing: from the last tone of an SSB queued
        behind another, latency grew to 5,000 to 7,900 cycles while results left every 2,600.
@@ -98,7 +104,7 @@ the plan and is handled the same way.
      - Bumps modelled as 16 um pads feeding the M9 straps at several points; tone macros at about
        45 um centres; IR with macro power alone on the placed floorplan before the grid is frozen.
      - macro-power IR run on the placement of ``runs/place-p4.rst`` (VDD 0.240%, VSS 0.446%); the sign-off
-       IR check at the first full pass is still to run
+       drop check passes on the routed design (sign-off run ``signoff-eco5``: VDD 0.96%, VSS 1.31%)
    * - S1
      - Dropped SSBs had nowhere to wait: five bad frames behind a decoding SSB each owed a result,
        but their sequence numbers lived only in a tag that the next frame overwrote.
@@ -113,7 +119,8 @@ the plan and is handled the same way.
      - high
      - Minimum ``rst_n`` length of 64 cycles covers the ring side's return to idle; snapshot flops
        have no reset and are loaded only when the handshake is idle.
-     - ``min_resets``
+     - ``min_resets``: core resets of 64 cycles in every ``clk`` cycle of a status transfer, each
+       with a capture inside the reset, which must read the counts from before it
    * - S3
      - After a ring reset alone the shadow returns to its reset value; a later core reset alone
        loads that value and accepts tones with a configuration nobody wrote.

@@ -1221,6 +1221,43 @@ module pbch_tb;
     wait_clk(clk_cycles);
   endtask
 
+  // a reset of the same kind restarts the status handshake, so the second count change and the
+  // transfer that carries it fall at the same point of the handshake in every case
+  task automatic reset_in_status_transfer(bit core, int offset);
+    @(negedge ring_clk);
+    if (core) core_reset(CORE_RESET_MIN);
+    else ring_reset(RING_RESET_MIN);
+
+    // the first change ages past the status window, so that a read tells it from the zeros of a reset
+    send_garbage(1, 0);
+    wait_idle();
+    settle_status();
+    send_garbage(1, 0);
+    wait_idle();
+    @(negedge ring_clk);
+    if (debug) note($sformatf("%s reset %0d cycles after a count change", core ? "core" : "ring", offset));
+
+    // a core reset keeps the snapshot and the status copy, so a capture inside it reads the counts from before
+    if (core) begin
+      wait_clk(offset);
+      fork
+        core_reset(CORE_RESET_MIN);
+        begin
+          repeat (5) @(negedge ring_clk);
+          ring_read(88);
+        end
+      join
+    end else begin
+      repeat (offset) @(negedge ring_clk);
+      ring_reset(RING_RESET_MIN);
+      ring_read(88);
+    end
+
+    // config field and the three counters
+    settle_status();
+    ring_read(88);
+  endtask
+
   task automatic test_min_resets();
     int pair[2];
     int points = 8;
@@ -1313,22 +1350,13 @@ module pbch_tb;
       wait_idle();
     end
 
-    // resets at random points of the status transfer
+    // each reset alone in every cycle of a status transfer, over one round trip at its longest from
+    // a count change; the two seeds take alternate clk cycles
     configure(case_config(pair[1]));
-    send_ssb(pair[1]);
-    wait_idle();
-    for (int point = 0; point < points; point++) begin
-      configure(case_config(pair[1]));
-      repeat (random_range(1, 6)) send_garbage(1, 0);
-      wait_idle();
-      @(negedge ring_clk);
-      wait_clk(random_range(0, 16));
-      if (debug) note($sformatf("status point %0d", point));
-      if (point % 2 == 0) core_reset(CORE_RESET_MIN);
-      else ring_reset(RING_RESET_MIN);
-      ring_read(184);
-      check_status_now();
-    end
+    for (int offset = seed % 2; offset < int'($ceil(status_window_ns() / clk_period_ns)); offset += 2)
+      reset_in_status_transfer(1'b1, offset);
+    for (int offset = 0; offset < int'($ceil(status_window_ns() / RING_PERIOD_NS)); offset++)
+      reset_in_status_transfer(1'b0, offset);
   endtask
 
   // main
