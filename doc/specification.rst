@@ -318,6 +318,11 @@ stage-5 partial sum held in flops and the words ``w mod 2^(j-6)`` of ``betaL`` o
 ``j`` from 6 to ``s`` whose bit ``j - 6`` of ``w`` is zero (only stages above a frozen subtree
 that ends the chain count).
 
+The tree walk depends only on the information set, and for K = 56 only the write-backs of stage 6
+read ``betaL`` words. Every write-back of stage 5, 7 or 8 either follows a frozen subtree, so its
+words are zero, or has a chain of zero ``betaL`` words, so each word is the stage-5 sum. The
+decoder implements only these cases and asserts that no other write-back occurs.
+
 Schedule
 --------
 
