@@ -99,7 +99,8 @@ Checks
 ``make unit`` passes on the change (the decoder bench has 58 cases bit-exact at P = 4, 1,428
 cycles a decode). It was not rerun on 101ac97. The sign-off run was
 ``signoff run signoff/pbch.toml --only lock,design,bench,coverage,mutants -j 4`` (partial, every
-selected check passes). The cell counts come from Yosys (``read_slang``, ``synth -flatten``,
+selected check passes). It used the sign-off bench of 0372a3f. The bench of 3588cae, which adds
+minimum-length resets, passes 15 of 15 on the change too (``--only lock,design,bench``). The cell counts come from Yosys (``read_slang``, ``synth -flatten``,
 ``abc -D 1250`` on the ASAP7 LVT slow libraries) of each unit alone, with the path-LLR macros as
 black boxes. The decoder keeps its 4,744 flops.
 
