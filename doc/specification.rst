@@ -465,14 +465,130 @@ The two domains exchange two transfers by four-phase request and acknowledge thr
 ``pbch_sync`` synchronizers: configuration from the ring to the core, and status from the core to
 the ring. The data registers of each transfer hold still from request to acknowledge.
 
-``clk`` enters at the centre of the north edge and ``ring_clk`` in the north opening beside it. Each
-has its own tree of BUFx12 in LVT, built on M4 and above and estimated on M5. The tree builder
-treats the 136 clock gates as a tree of their own and delays the tree of ungated registers to meet
-them. The SRAM clock pins are not given to the builder: each SRAM has a buffer of its own beside
-its clock pin, fed from the register tree two levels above its leaves, so that the macros are
-clocked within the registers' span. The targets at SS are an insertion delay of at most 350 ps and
-a skew of at most 80 ps over every register and SRAM clock pin of a clock.
+``clk`` enters at the centre of the north edge and ``ring_clk`` in the north opening beside it.
+Both trees are built by the flow's own stage (``flow/clock_tree.tcl``), not by the tree builder,
+and every cell on them is SLVT. The targets at SS are an insertion delay of at most 350 ps and a
+skew of at most 80 ps over every register and SRAM clock pin of a clock, after routing with
+extracted parasitics, and a clock slew of at most 60 ps at TT. The tree is built to 300 ps and
+60 ps.
 
+Tree structure
+--------------
+
+The core is divided into 8 x 4 tap regions of 43.3 x 42.1 um. A buffer beside the ``clk`` pin
+drives an H-tree of BUFx16f to a tap buffer at the centre of each region: the tree splits each
+box across its wider side, so every tap is six buffers and the same wire length from the pin.
+Tree buffers whose point falls on a macro or its 2.5 um halo move to the nearest free point.
+Regions that hold no clock pin get no tap. The trunk and tap nets carry a non-default rule of
+double spacing and are routed on M5 to M7 with every other clock net.
+
+Below its tap, every clock pin is exactly two cells deep:
+
+.. list-table:: Levels below a tap
+   :header-rows: 1
+
+   * - sink
+     - first cell
+     - second cell
+   * - register behind a clock gate
+     - the clock gate (ICG), placed at the centroid of the registers it drives in the region
+     - a leaf buffer at the centroid of at most 32 of those registers
+   * - ungated register
+     - a branch buffer at the centroid of its leaves
+     - a leaf buffer at the centroid of at most 32 registers
+   * - SRAM clock pin
+     - a branch buffer shared with the region's ungated registers
+     - a leaf buffer of its own beside the pin
+
+A clock gate whose registers lie in several regions is cloned once for each region, and again
+for every six leaves, so that each clone drives at most six leaf buffers. Clones share the
+enable and test enable of the gate. Leaves and branches are formed by splitting the pins at the
+median of the wider side until each group is small enough. ``ring_clk`` has one tap beside its
+pin, with the same two levels below it.
+
+Each level is then sized to one arrival at SS from the kit's linear delay models
+(``scripts/clock_cells.py``): the taps to one arrival at their latest load, the gates and branch
+buffers to one arrival at their latest leaf, and the leaves to one arrival at their latest
+register. A size whose output slew would exceed 45 ps at SS is not used. The common arrival of
+each level is the 90th percentile of the earliest arrival that its cells can reach.
+
+Insertion budget
+----------------
+
+The budget below is derived by ``scripts/clock_cells.py --budget`` from the SS delay models of the
+SLVT cells at 30 ps input slew and Elmore delays of M5 wire (19.3 ohm and 0.172 fF per um). A tap
+is taken with 16 gates over its region and a gate with four leaves.
+
+.. list-table:: Insertion at SS by level
+   :header-rows: 1
+
+   * - level
+     - cell
+     - wire per branch (um)
+     - cell (ps)
+     - wire (ps)
+     - arrival (ps)
+   * - pin buffer
+     - BUFx16f
+     - 84.2
+     - 25.3
+     - 15.6
+     - 40.9
+   * - trunk, split across x
+     - BUFx16f
+     - 86.7
+     - 30.5
+     - 16.4
+     - 87.8
+   * - trunk, split across x
+     - BUFx16f
+     - 43.3
+     - 26.1
+     - 5.1
+     - 119.0
+   * - trunk, split across y
+     - BUFx16f
+     - 42.1
+     - 26.0
+     - 4.8
+     - 149.9
+   * - trunk, split across x
+     - BUFx16f
+     - 21.7
+     - 24.0
+     - 1.8
+     - 175.6
+   * - trunk, split across y
+     - BUFx16f
+     - 21.1
+     - 23.9
+     - 1.7
+     - 201.2
+   * - tap
+     - BUFx16f
+     - 42.7
+     - 39.4
+     - 17.5
+     - 258.1
+   * - clock gate
+     - ICGx4
+     - 20.0
+     - 36.9
+     - 2.5
+     - 297.4
+   * - leaf
+     - BUFx12f
+     - 15.0
+     - 26.6
+     - 2.5
+     - 326.5
+
+The trunk alone takes 201 ps, because every tap lies about 300 um of wire and six buffers from the
+pin at the north edge, so the derived insertion of 327 ps stays inside the 350 ps limit but not
+within the 300 ps build target. Skew comes from the spread of load and wire below the taps, which
+the sizing of each level takes out to within its percentile.
+
+SRAMs are clocked like ungated registers, so their clock pins arrive within the registers' span.
 Floorplan
 =========
 

@@ -4,6 +4,7 @@ export DESIGN_NICKNAME = pbch
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+export PBCH_FLOW = $(FLOW_SCRIPTS)
 
 # macros
 MACRO_MASTERS = fakeram_256x64 fakeram7_128x64 fakeram7_64x256
@@ -36,9 +37,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# the core utilization is turned into a 2:1 die by flow/floorplan.tcl.
+# the outline fixed at RTL freeze. flow/floorplan.tcl reports the starting utilization on it.
+export PBCH_DIE_AREA = 0 0 351.000 175.500
+export PBCH_CORE_AREA = 2.160 2.160 348.840 170.640
 export CORE_UTILIZATION = 46
-export CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_plan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
@@ -50,8 +52,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
 # at 46% overall the standard cells fill well under half of the area that
@@ -69,19 +71,21 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply.tcl
 
 # clock tree
-# BUFx12 in LVT, the first flavour, with clock wires estimated on M5. timing repair after the tree
-# is in the post hook, once the constraints have been read again against the built tree.
-# -balance_levels evens the buffer depth of gated and free branches.
-export PBCH_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(PBCH_CLOCK_BUFFER)
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# the trees are built by flow/clock_tree.tcl in a stage of its own (flow/cts_stage.tcl, make cts): an
+# h-tree of 32 taps on an 8 x 4 grid for clk, one tap for ring_clk, every sink two cells below its tap.
+# clock wires are estimated on M5.
+export PBCH_TREE_COLUMNS = 8
+export PBCH_TREE_ROWS = 4
 
-# repair margins, in ps
-# the flow's hold estimate runs a little ahead of sign-off's extraction
-export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# repair margins
+# hold: the worst hold slack of full-p4c read +4.3 ps at global route and -8.4 ps once the routed
+# database was extracted, a gap of 12.6 ps. setup closes 20 ps short of the period, so that the
+# extracted slack keeps a margin. slew and capacitance are repaired 20% inside their limits, since
+# the routed wires of the scan enable tree came out longer than their estimate.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export SKIP_REPORT_METRICS = 1

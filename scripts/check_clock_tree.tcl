@@ -115,6 +115,10 @@ set_propagated_clock [all_clocks]
 
 # parasitics
 source [file join $platform setRC.tcl]
+set clock_layer [setting CHECK_CLOCK_LAYER ""]
+if {$clock_layer ne ""} {
+  set_wire_rc -clock -layer $clock_layer
+}
 if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "spef [file tail $spef_file]"

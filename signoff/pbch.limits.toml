@@ -67,3 +67,9 @@ load_ff = 4.0
 figure = "ssb_cycles_to_budget"
 value = "bench_ssb_cycles / max(3300, 2800 + 6400 / bench_pe_per_path)"
 max = 1.0
+
+# outline fixed at RTL freeze: 2:1 at 46% starting utilization, die 351.000 x 175.500 um
+[[goal]]
+figure = "die_area_um2"
+min = 61600.0
+max = 61601.0
