@@ -162,6 +162,7 @@ flow-gate-selftest:
 
 ir-macro:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/ir_macro_only.tcl) RUN_LOG_NAME_STEM=ir_macro_only
+include eco/eco.mk
 # end flow
 
 # layout picture of the placed design (runs/place.png)
