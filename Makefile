@@ -37,15 +37,15 @@ unit-dec:
 unit-top:
 	tests/unit/top/run.sh
 
-# sign-off bench, mutants and the early checks on the placed database
+# sign-off bench, mutants and the early checks on the global placement
 bench:
 	signoff run signoff/pbch.toml --only lock,design,bench
 
 mutants:
 	signoff run signoff/pbch.toml --only lock,design,bench,mutants
 
-early: place
-	signoff run signoff/pbch.toml --early $(FLOW_BUILD)/placed.odb
+early: global-place
+	signoff run signoff/pbch.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # the whole sign-off: the flow to GDS from a clean checkout, the command in both modes at every
 # corner, then the project's own scripts; build/signoff_full/report.json holds the verdict
@@ -62,7 +62,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pbch/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco finish gds-patch gds-patch-selftest power-sources check-utilization-start check-utilization check-slvt check-clock-tree own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-selftest own-checks place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
+.PHONY: synth floorplan place global-place cts route eco finish gds-patch gds-patch-selftest power-sources check-utilization-start check-utilization check-slvt check-clock-tree own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-selftest own-checks place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
 
 synth:
 	$(ORFS) synth
@@ -76,6 +76,10 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/placed.odb
+
+# global placement alone (ORFS 3_3), with the scan chains stitched; CI checks this database
+global-place: floorplan
+	$(ORFS) 3_3_place_gp
 
 # clock trees and their repair (flow/cts_pre.tcl, flow/cts_post.tcl)
 cts: place
@@ -146,7 +150,8 @@ own-checks:
 	scripts/own_checks.sh $(FLOW_RESULTS)
 
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
+	CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
 
 flow-gate:
 	scripts/ci_flow_gate.sh $(FLOW_BUILD) $(FLOW_CONFIG)
@@ -155,7 +160,8 @@ place-check: place
 	$(MAKE) --no-print-directory check-floorplan flow-gate
 
 check-floorplan-selftest:
-	tests/cases/floorplan_check_selftest.sh $(FLOW_BUILD) $(FLOW_CONFIG)
+	CHECK_ODB=$(abspath $(FLOW_RESULTS)/3_3_place_gp.odb) \
+	  tests/cases/floorplan_check_selftest.sh $(FLOW_BUILD) $(FLOW_CONFIG)
 
 flow-gate-selftest:
 	tests/cases/floorplan_gate_selftest.sh $(FLOW_BUILD) $(FLOW_CONFIG)

@@ -32,6 +32,13 @@ read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# legal rows
+# global placement leaves the cells off their sites, and check_placement and check_power_grid
+# judge cells on rows, so the gate legalizes its copy in memory as detailed placement does.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
 # constraints
 sta::redirect_string_begin
 check_setup -verbose

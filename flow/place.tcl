@@ -12,3 +12,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# supply pins of the port and repair buffers that placement added
+source [file join [file dirname [info script]] supply.tcl]

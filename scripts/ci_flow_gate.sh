@@ -8,9 +8,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 logs=$build/logs/asap7/pbch/base
 status=0
 
-# stage logs
+# stage logs through global placement
 for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-             3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp; do
+             3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp; do
   if [ ! -s "$logs/$stage.log" ]; then
     echo "FAIL  $logs/$stage.log is missing"
     status=1
@@ -31,7 +31,10 @@ else
   echo "ok    no unmatched constraint objects in the stage logs"
 fi
 
-# timing, macros and supplies
+# timing, macros and supplies on the global placement
+results=$(realpath "$build")/results/asap7/pbch/base
+export GATE_ODB=${GATE_ODB:-$results/3_3_place_gp.odb}
+export GATE_SDC=${GATE_SDC:-$results/2_floorplan.sdc}
 session=$build/flow_gate.log
 ${MAKE:-make} --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" \
   DESIGN_CONFIG="$(realpath "$config")" WORK_HOME="$(realpath "$build")" NUM_CORES="${NUM_CORES:-8}" \

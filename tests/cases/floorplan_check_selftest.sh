@@ -7,6 +7,7 @@ build=${1:-build/pbch}
 config=${2:-flow/config.mk}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 results=$build/results/asap7/pbch/base
+source_odb=${CHECK_ODB:-$results/3_place.odb}
 work=$build/selftest
 mkdir -p "$work"
 passed=0
@@ -33,21 +34,21 @@ expect() {
   fi
 }
 
-if [ ! -f "$results/3_place.odb" ]; then
-  echo "FAIL  $results/3_place.odb is missing: run make place first"
+if [ ! -f "$source_odb" ]; then
+  echo "FAIL  $source_odb is missing: run make place first"
   exit 1
 fi
 
 orfs "$config" run RUN_SCRIPT="$root/scripts/check_floorplan.tcl" RUN_LOG_NAME_STEM=selftest_good > "$work/good.log" 2>&1
 expect pass "placed design passes" "$work/good.log" "" $?
 
-SOURCE_ODB="$(realpath "$results/3_place.odb")" BROKEN_ODB="$(realpath "$work")/floorplan_rotated_macro.odb" \
+SOURCE_ODB="$(realpath "$source_odb")" BROKEN_ODB="$(realpath "$work")/floorplan_rotated_macro.odb" \
   openroad -no_splash -exit "$root/tests/cases/floorplan_rotated_macro.tcl" > "$work/rotate.log" 2>&1
 CHECK_ODB="$(realpath "$work")/floorplan_rotated_macro.odb" \
   orfs "$config" run RUN_SCRIPT="$root/scripts/check_floorplan.tcl" RUN_LOG_NAME_STEM=selftest_rotated > "$work/rotated.log" 2>&1
 expect fail "rotated macro fails" "$work/rotated.log" "FAIL  u_dec.u_llr_a.u_macro has its pins to the east" $?
 
-SOURCE_ODB="$(realpath "$results/3_place.odb")" BROKEN_ODB="$(realpath "$work")/floorplan_broken_chain.odb" \
+SOURCE_ODB="$(realpath "$source_odb")" BROKEN_ODB="$(realpath "$work")/floorplan_broken_chain.odb" \
   openroad -no_splash -exit "$root/tests/cases/floorplan_broken_chain.tcl" > "$work/chain.log" 2>&1
 CHECK_ODB="$(realpath "$work")/floorplan_broken_chain.odb" \
   orfs "$config" run RUN_SCRIPT="$root/scripts/check_floorplan.tcl" RUN_LOG_NAME_STEM=selftest_chain > "$work/chain_check.log" 2>&1
