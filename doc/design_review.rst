@@ -128,3 +128,219 @@ the plan and is handled the same way.
      - The shadow has a valid bit, cleared by the ring reset and set by an update; after its reset
        the core accepts no tone until it has loaded a valid shadow.
      - ``core_reset``
+
+Clock tree plan
+===============
+
+The designed clock trees (specification, section Clocking and reset) were reviewed by working
+cases through ``flow/clock_tree.tcl``, ``scripts/clock_cells.py`` and the stages after the tree.
+Measured figures come from the tree-only build w8x4 (``build/ct/w8x4/results/asap7/pbch/base/4_1_tree.odb``),
+which the builder made on an older placed database with the present outline (die 351 x 175.5 um).
+It holds 1,480 ungated and 12,553 gated registers behind 136 gates and 11 SRAMs on ``clk``, and
+94 ungated and 331 gated registers on ``ring_clk``. Unless stated otherwise, the figures use the
+placement estimate with every clock wire on M5 RC, without derates.
+
+What was run and what was read
+------------------------------
+
+.. code-block:: text
+
+   python3 scripts/clock_cells.py --budget
+   python3 scripts/clock_cells.py
+   CHECK_CLOCK_LAYER=M5 CHECK_ODB=build/ct/w8x4/results/asap7/pbch/base/4_1_tree.odb \
+     CHECK_SDC=constraints/func.sdc openroad -exit -no_splash -threads 2 scripts/check_clock_tree.tcl
+
+The clock tree check passes on w8x4, with ``clk`` at 273.8 to 332.9 ps and 59.1 ps of skew over
+14,044 sinks, and ``ring_clk`` at 166.9 to 178.3 ps and 11.4 ps over 425 sinks. A read-only OpenROAD
+session on the same database at SS and at TT (SLVT, LVT and RVT Liberty of each corner,
+``constraints/func.sdc``, derates removed) listed every tree cell with its master, the load
+on its output net and the worst slew at its loads, walked every register and SRAM clock pin up to
+its tap, and read net types, non-default rules, clock gate pins, positions and the routing layers
+stored in the database. Cell delays and slews of the budget were looked up by hand in the SS SLVT
+Liberty tables at 30 ps input slew. The specification was parsed with docutils 0.19.
+
+Read only: ``flow/clock_tree.tcl``, ``flow/cts_stage.tcl``, ``flow/cts_post.tcl``,
+``flow/route_pre.tcl``, ``flow/eco.tcl``, ``flow/eco_cells.tcl``, ``flow/macro_place.tcl``,
+``flow/config.mk``, the ``cts`` target of the ``Makefile``, the flow's ``floorplan.tcl`` and
+``global_route.tcl``, the platform's ``fastroute.tcl``, and the public OpenROAD source of the
+global router's layer choice for clock nets and of the resizer's repair loops. That source is not
+necessarily the installed build (26Q2).
+
+Cases worked
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - result
+   * - Depth below the tap, every branch of the builder
+     - Holds. A gated register gets its gate clone and a leaf, an ungated register a branch and a
+       leaf, an SRAM a branch and a leaf of its own. In w8x4 all 12,884 gated and 1,574 ungated
+       register pins and the 11 SRAM pins are exactly two cells below their tap. Only the eco
+       stage's new-cell step can add a third cell (C8).
+   * - Gate whose registers span three regions
+     - The gate itself serves the first region in sort order and moves to the centroid of its
+       registers there. A clone at the centroid of each other region drives that region's
+       registers through its own leaves. The gate's original clock net keeps only its own leaves.
+   * - Gate with 400 registers in one region
+     - The registers are split at 192 (32 x 6) into groups of 133, 134 and 133, so the gate and two
+       clones drive five leaves each, of 26 or 27 registers. Any group of at most 192 registers
+       gives at most six leaves, because the median split keeps exactly ceil(n / 32) groups. The
+       ring's ``u_ring.u_sr_gate`` (331 registers in one region) gets one clone this way.
+   * - Gate with no registers
+     - Warning FLW 966, its clock pin moves to the nearest tap and it becomes ICGx4 SLVT. A gate
+       whose GCLK has no net stops the sizing with a Tcl error (C12). w8x4 has no such gate.
+   * - Region with SRAM pins only
+     - One branch and one leaf for each SRAM, the leaf at the pin point on the macro edge, moved
+       clear of the keep-out by detailed placement (9.9 um at most in w8x4).
+   * - Tap point on a macro
+     - 11 of the 32 tap points (row 3 columns 0, 1, 2, 4, 6, 7 and row 0 columns 0, 1, 2, 4, 6)
+       and 9 of the 16 buffers above them lie on a macro or its 2.5 um halo. In w8x4 the taps
+       moved 2.2 to 14.4 um, and every trunk cell stands at least 2.1 um from a macro, outside the
+       2 um blockage. The wire from the pin to a moved tap is longer by the move.
+   * - Ring clock
+     - The tap is not beside the pin but at the centre of the core (C3).
+   * - Scan
+     - All 395 gates in w8x4 have ENA, SE and GCLK connected, each clone on the nets of its
+       original.
+   * - Register on a gate and on the root
+     - Cannot occur, since a pin has one net. A pin on the root net that is no register, SRAM or
+       gate clock pin stops the build (FLW 964), and so does anything behind a gate that is not a
+       register clock pin, an SRAM or a second gate included (FLW 965).
+   * - Every size over the slew cap
+     - The cell silently takes the largest size of its family, BUFx24 or ICGx5 (C5). Five taps
+       and one gate of w8x4 are beyond that size's reach at 45 ps.
+   * - Later stages on clock nets
+     - ``repair_design`` and ``repair_timing`` skip every driver of a clock net, and hold buffers
+       go on data pins. The flavour swaps of the eco stage stop at the first clock pin of each
+       path (the SRAM clock pins are clock pins in their Liberty), and SLVT has no faster flavour,
+       so no tree cell is swapped. The eco stage's new-cell step adds clock buffers (C8).
+   * - Net type, rule and layers
+     - Every clock net of w8x4 is of type CLOCK, and the global router marks every timing clock net
+       CLOCK as well. Only the two ``ring_clk`` trunk nets carry the ``clock_trunk`` rule (C2). The
+       router gives the clock layer range only to clock nets without a register or macro clock pin,
+       so the leaf nets take M2 to M7 (C6).
+   * - Budget table
+     - Equal to the script's output. Pin buffer, first trunk level, tap, gate and leaf were
+       recomputed by hand and agree within 0.1 ps, and the linear models agree with the Liberty
+       tables within 0.5 ps at the budget loads. The 0.46 fF register clock pin is SDFHx1 LVT at SS
+       (0.461 fF). The rows break the plan's own slew rule (C7).
+
+Defects
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 8 37
+
+   * - id
+     - defect, with the case that shows it
+     - severity
+     - suggested fix
+   * - C1
+     - A tap drives every gate clone and branch of its region, without a bound
+       (``flow/clock_tree.tcl`` lines 299 to 348). In w8x4 the taps drive 3 to 67 cells, ten of them
+       more than 12, with up to 185 fF of load. The worst tap (``clktree_clk_t01011``, 66 gates)
+       has 146.4 ps of slew at its loads at TT and 158.6 ps at SS, and 7 taps exceed 60 ps at TT.
+       Nothing after the tree repairs a clock net, so the clock slew limit fails.
+     - high
+     - Bound a tap's fanout (a BUFx24 within 45 ps carries about 12 gates with a region's wire),
+       for example with one more level of tap buffers at the centroids of the load groups in every
+       region, so that the depth stays equal. Stop the build when a cell cannot meet the slew cap.
+   * - C2
+     - The non-default rule reaches only ``ring_clk``. The script is sourced at global scope, so
+       ``trunk_nets`` (line 389) is the same variable as ``::trunk_nets``, which the ``ring_clk``
+       call resets at line 260. Lines 395 and 396 then assign the rule twice to the two ring nets.
+       None of the 64 ``clk`` trunk and tap nets in w8x4 has it.
+     - high
+     - Collect the nets in a local list inside ``build_clock_tree``, and check after
+       ``assign_ndr`` that every trunk and tap net carries the rule.
+   * - C3
+     - The ``ring_clk`` tap of the 1 x 1 grid is placed at the centre of its region, the whole core
+       (175.5, 86.7 um), while the ring registers lie at y = 144.7 to 170.4 um and the pin buffer
+       at (154.0, 169.6 um). The pin buffer drives about 100 um to the tap and the tap drives back
+       north. At TT its loads see 86.2 ps of slew and the tap's input 58.8 ps. The tap also
+       overlaps the ``clk`` centre buffer at (175.5, 86.4 um).
+     - high
+     - Place a one-tap tree at the centroid of the tap's loads, next to the pin as planned.
+   * - C4
+     - The slew cap is checked on the driver's output from the linear model at 30 ps input slew
+       (lines 471 to 473), not at the loads. Wire adds up to 40 ps. ``clktree_clk_t10001`` (BUFx16f,
+       49.5 fF) passes at 44.0 ps and has 83.3 ps at its loads at SS.
+     - medium
+     - After sizing, time the slews at every clock pin and fail the stage over the limit.
+   * - C5
+     - When no size meets the cap, the largest size of the family is taken without a message
+       (lines 477 to 480).
+     - medium
+     - Report the cell and its load, and fail unless a flag allows it.
+   * - C6
+     - The global router applies MIN_CLK_ROUTING_LAYER only to clock nets without a register or
+       macro clock pin. The 680 leaf nets, which reach every sink, are routed on M2 to M7, while
+       the build and the check time them with M5 RC (19.3 ohm/um against 46.2 on M2 and 36.3 on
+       M3). The specification says every clock net is on M5 to M7. The layer range is stored in
+       the database at floorplan, and w8x4 still carries M4 for clocks, so the new setting takes
+       effect only in a run from the floorplan.
+     - medium
+     - State the leaf nets' range in the specification, and estimate or check the leaf level
+       with the global route estimate before the tree is accepted.
+   * - C7
+     - The insertion budget does not meet its own rules. The tap row (BUFx16f, 64.6 fF) gives
+       53.9 ps of slew in the Liberty table and even BUFx24 gives 46.8 ps, both over the 45 ps cap.
+       The gate row (ICGx4, 16.2 fF) gives 45.8 ps. Every level is taken at 30 ps input slew, where
+       45 ps adds about 2.5 ps a level, some 20 ps over nine levels. The taps carry 3 to 67 cells,
+       not 16. So 327 ps is no bound, and w8x4 reads 332.9 ps before routing and derates. The
+       300 ps build target cannot be met by this structure and is never checked.
+     - medium
+     - Budget the worst tap after the fix of C1, at the cap slew and with the leaf nets' layers.
+       Set the build target to what the structure gives, and report against it.
+   * - C8
+     - With ``PBCH_ECO_NEW_CELLS`` = 1, ``flow/eco_cells.tcl`` (lines 51 to 93) inserts a buffer
+       ahead of every clock pin over 70 ps, a third cell below the tap. It reads
+       ``PBCH_CLOCK_BUFFER``, which ``flow/config.mk`` no longer sets, so the step fails with a Tcl
+       error. The former value was an LVT cell.
+     - medium
+     - Remove the step or have it resize the leaf, and keep every clock cell SLVT.
+   * - C9
+     - The comment at lines 399 to 402 says leaves are sized first, while the code sizes taps,
+       then gates and branches, then leaves. The parents are sized on their children's old input
+       capacitance (371 leaves go from BUFx12f at 2.34 fF to BUFx8 at 0.85 fF). The choices add a
+       model delay at 30 ps input to timed arrivals, so each cell is balanced with its model error.
+     - low
+     - Correct the comment. Size on the timed arrival plus the model difference between the
+       candidate and the present size, and repeat the measure and size pass once.
+   * - C10
+     - A gate is cloned for every region that holds one of its registers. 275 of the 395 gates in
+       w8x4 drive a single leaf, and these clones make up most of the taps' load in C1.
+     - low
+     - Cluster each gate's registers across region borders and hang each clone on the nearest tap.
+   * - C11
+     - ``tree_free_point`` keeps only edge points inside the core. If none is left, ``x`` and ``y``
+       become empty and the stage stops with a Tcl error. After four passes a point may still lie
+       on a macro without a message.
+     - low
+     - Report the point and fail, or search outward for a free site.
+   * - C12
+     - ``tree_measure`` (lines 434 to 436) fails on a gate whose GCLK has no net. A gate whose
+       GCLK net has no load gets a negative wire delay, which enters the level's percentile.
+     - low
+     - Leave such gates out of the tree and report them.
+   * - C13
+     - In the specification, the paragraph on SRAMs has no blank line before the Floorplan title,
+       so docutils drops that heading. The Floorplan section still gives a die of 349.704 x
+       174.852 um, while ``flow/config.mk`` fixes 351 x 175.5 um, which the budget uses. Each tap is
+       the seventh cell from the pin, and 11 taps are moved, so their wire lengths differ.
+     - low
+     - Add the blank line, update the outline, and word the tap depth as seven cells.
+
+Unchecked
+---------
+
+No tree has been routed, so insertion, skew and clock slew after routing with extracted
+parasitics are not known. w8x4 was built on an older placed database and not on the present
+netlist. The clock nets' layers come from the router's source, not from a global route of the
+tree. Whether the detailed router keeps the trunk rule's spacing, the FF corner and hold after the
+tree, and the sign-off clock check were not looked at. The cases without a register, with an SRAM
+region only and with a macro point without a free edge were worked by reading, not by a run.
