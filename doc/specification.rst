@@ -475,12 +475,15 @@ extracted parasitics, and a clock slew of at most 60 ps at TT. The tree is built
 Tree structure
 --------------
 
-The core is divided into 8 x 4 tap regions of 43.3 x 42.1 um. A buffer beside the ``clk`` pin
-drives an H-tree of BUFx16f to a tap buffer at the centre of each region: the tree splits each
-box across its wider side, so every tap is six buffers and the same wire length from the pin.
-Tree buffers whose point falls on a macro or its 2.5 um halo move to the nearest free point.
-Regions that hold no clock pin get no tap. The trunk and tap nets carry a non-default rule of
-double spacing and are routed on M5 to M7 with every other clock net.
+The core is divided into 16 x 8 tap regions of 21.7 x 21.1 um. A buffer beside the ``clk`` pin
+drives an H-tree of BUFx16f to a tap point at the centre of each region. The tree splits each box
+across its wider side, so every tap point is eight buffers and the same wire length from the pin.
+Tree buffers whose point falls on a macro or its 2.5 um halo move to the nearest free point, and
+regions that hold no clock pin get no tap. A tap buffer drives at most 16 first cells, and a tap
+point whose region holds more gets further tap buffers side by side on the same parent, so the
+depth does not change. The trunk and tap nets carry a non-default rule of double width and double
+spacing. Global routing keeps clock nets that drive no register or SRAM pin, which are the trunk,
+tap and gate-input nets, on M5 to M7, and routes the leaf nets on M2 to M7 like signals.
 
 Below its tap, every clock pin is exactly two cells deep:
 
@@ -502,22 +505,24 @@ Below its tap, every clock pin is exactly two cells deep:
 
 A clock gate whose registers lie in several regions is cloned once for each region, and again
 for every six leaves, so that each clone drives at most six leaf buffers. Clones share the
-enable and test enable of the gate. Leaves and branches are formed by splitting the pins at the
-median of the wider side until each group is small enough. ``ring_clk`` has one tap beside its
-pin, with the same two levels below it.
+enable and test enable of the gate. Leaves, branches and tap groups are formed by splitting the
+pins at the median of the wider side until each group is small enough. ``ring_clk`` has one tap
+at the centroid of its registers, with the same two levels below it.
 
 Each level is then sized to one arrival at SS from the kit's linear delay models
 (``scripts/clock_cells.py``): the taps to one arrival at their latest load, the gates and branch
 buffers to one arrival at their latest leaf, and the leaves to one arrival at their latest
-register. A size whose output slew would exceed 45 ps at SS is not used. The common arrival of
-each level is the 90th percentile of the earliest arrival that its cells can reach.
+register. A size whose output slew would exceed 40 ps at SS is not used, and the stage reports
+the cells that no size brings under it. The common arrival of each level is the 90th percentile
+of the earliest arrival that its cells can reach.
 
 Insertion budget
 ----------------
 
 The budget below is derived by ``scripts/clock_cells.py --budget`` from the SS delay models of the
-SLVT cells at 30 ps input slew and Elmore delays of M5 wire (19.3 ohm and 0.172 fF per um). A tap
-is taken with 16 gates over its region and a gate with four leaves.
+SLVT cells at 30 ps input slew and Elmore delays of minimum-width M5 wire (19.3 ohm and 0.172 fF
+per um). It is the bound for a fully loaded branch: a tap with 16 gates over its region, a gate
+with four leaves and a leaf with 32 registers.
 
 .. list-table:: Insertion at SS by level
    :header-rows: 1
@@ -564,35 +569,50 @@ is taken with 16 gates over its region and a gate with four leaves.
      - 23.9
      - 1.7
      - 201.2
+   * - trunk, split across x
+     - BUFx16f
+     - 10.8
+     - 22.9
+     - 0.7
+     - 224.7
+   * - trunk, split across y
+     - BUFx16f
+     - 10.5
+     - 22.8
+     - 0.7
+     - 248.2
    * - tap
      - BUFx16f
-     - 42.7
-     - 39.4
-     - 17.5
-     - 258.1
+     - 21.4
+     - 35.0
+     - 8.0
+     - 291.3
    * - clock gate
      - ICGx4
      - 20.0
      - 36.9
      - 2.5
-     - 297.4
+     - 330.6
    * - leaf
      - BUFx12f
      - 15.0
      - 26.6
      - 2.5
-     - 326.5
+     - 359.7
 
-The trunk alone takes 201 ps, because every tap lies about 300 um of wire and six buffers from the
-pin at the north edge, so the derived insertion of 327 ps stays inside the 350 ps limit but not
-within the 300 ps build target. Skew comes from the spread of load and wire below the taps, which
-the sizing of each level takes out to within its percentile.
+The trunk alone takes 248 ps, because every tap lies about 300 um of wire and eight buffers from
+the pin at the north edge. A fully loaded branch would reach 360 ps, over the 350 ps limit, so
+the sizing matters: most taps drive far fewer than 16 gates and most gates one leaf, and each
+level is brought to the arrival that its lighter cells reach. The structure cannot reach the
+300 ps build target, which stands as a miss.
 
 SRAMs are clocked like ungated registers, so their clock pins arrive within the registers' span.
+
 Floorplan
 =========
 
-The outline is a 2:1 rectangle whose core holds the synthesized cell and macro area at 46%:
+The outline is a 2:1 rectangle whose core held the synthesized cell and macro area of the frozen
+netlist at 46%:
 
 .. code-block:: text
 
@@ -601,10 +621,11 @@ The outline is a 2:1 rectangle whose core holds the synthesized cell and macro a
 
 The core height is rounded down to a multiple of 2.16 um (the row height and the M4 track pitch
 both divide it, so macros flush with the core edges keep their pins on track), the core width
-restores the area, and the die height is half the die width. At ``PE_PER_PATH`` = 4 the
-synthesized netlist has 16,821 um2 of cells and 9,604 um2 of macros, which gives a core of
-57,444 um2 and a die of 349.704 x 174.852 um (core 345.384 x 166.320 um). The outline is fixed
-at RTL freeze. ``flow/floorplan.tcl`` computes it; ``flow/macro_place.tcl`` places the macros.
+restores the area, and the die height is half the die width. The outline was fixed at RTL freeze
+from the netlist of run full-p4c (17,264 um2 of cells and 9,604 um2 of macros): a die of
+351.000 x 175.500 um (61,600.5 um2) and a core of 346.680 x 168.480 um from (2.160, 2.160).
+``flow/floorplan.tcl`` sets it and reports the starting utilization of the current netlist on it;
+``flow/macro_place.tcl`` places the macros.
 
 .. list-table:: Macro placement, west to east
    :header-rows: 1

@@ -21,6 +21,7 @@ set ::tree_leaf [tree_setting PBCH_TREE_LEAF BUFx12f_ASAP7_75t_SL]
 set ::tree_gate [tree_setting PBCH_TREE_GATE ICGx4_ASAP7_75t_SL]
 set ::leaf_sinks [tree_setting PBCH_TREE_LEAF_SINKS 32]
 set ::branch_leaves [tree_setting PBCH_TREE_BRANCH_LEAVES 6]
+set ::tap_loads [tree_setting PBCH_TREE_TAP_LOADS 16]
 
 foreach name [list $::tree_trunk $::tree_tap $::tree_branch $::tree_leaf $::tree_gate] {
   if {[[ord::get_db] findMaster $name] == "NULL"} {
@@ -172,6 +173,9 @@ proc tree_node {clock path c0 c1 r0 r1 parent_net} {
   }
   if {!$has_sinks} {
     return
+  }
+  if {$::tree_columns == 1 && $::tree_rows == 1} {
+    lassign [centroid [lmap sink [dict get $::region_sinks "0,0"] {lrange $sink 1 3}]] x y
   }
   lassign [tree_free_point $x $y] x y
   set name "clktree_${clock}_$path"
@@ -346,6 +350,35 @@ proc build_clock_tree {clock columns rows} {
         incr index
       }
     }
+
+    # a tap point whose region holds more first cells than one buffer drives within the slew cap
+    # gets more tap buffers side by side on the same parent, so that the depth stays the same
+    set firsts {}
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap_buffer [$iterm getInst]
+      } else {
+        lassign [iterm_point $iterm] x y
+        lappend firsts [list $iterm $x $y]
+      }
+    }
+    set groups [bisect $firsts $::tap_loads]
+    set parent_net [[$tap_buffer findITerm A] getNet]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set name "[$tap_buffer getName]_$index"
+      set extra [tree_cell [[$tap_buffer getMaster] getName] $name $tap_x $tap_y]
+      set net [tree_net $name]
+      tree_connect $extra $parent_net $net
+      foreach first $group {
+        set iterm [lindex $first 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      dict set ::tap_cells $name 1
+      lappend ::trunk_nets $net
+    }
   }
 
   # gates without registers hang on the nearest tap
@@ -386,22 +419,26 @@ proc build_clock_tree {clock columns rows} {
 set ::gate_used [dict create]
 set ::tap_cells [dict create]
 set ::gate_count 0
-set trunk_nets [build_clock_tree clk [tree_setting PBCH_TREE_COLUMNS 8] [tree_setting PBCH_TREE_ROWS 4]]
-set ring_trunk_nets [build_clock_tree ring_clk 1 1]
+set clk_trunk [build_clock_tree clk [tree_setting PBCH_TREE_COLUMNS 16] [tree_setting PBCH_TREE_ROWS 8]]
+set ring_trunk [build_clock_tree ring_clk 1 1]
 
 # trunk routing
-# the trunk and tap nets run with double spacing
-create_ndr -name clock_trunk -spacing *2
-foreach net [concat $trunk_nets $ring_trunk_nets] {
+# the trunk and tap nets run at double width and double spacing, which halves their resistance
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [concat $clk_trunk $ring_trunk] {
   assign_ndr -ndr clock_trunk -net [$net getName]
+  if {[$net getNonDefaultRule] == "NULL"} {
+    utl::error FLW 968 "clock tree: [$net getName] has no trunk rule"
+  }
 }
+utl::report "clock tree: [expr {[llength $clk_trunk] + [llength $ring_trunk]}] trunk and tap nets on the trunk rule"
 
 # balance by sizing
 # loads differ from tap to tap and from gate to gate, so each level is sized to one delay at the slow
 # corner from the kit's linear delay models (scripts/clock_cells.py), leaves first, then gates and branch
 # buffers, then taps. a size whose output slew would pass tree_slew is not used.
 set ::tree_models [exec python3 [file join $::env(PBCH_FLOW) .. scripts clock_cells.py] --tcl]
-set ::tree_slew [tree_setting PBCH_TREE_SLEW 45]
+set ::tree_slew [tree_setting PBCH_TREE_SLEW 40]
 
 proc tree_arrival {pin_name} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
@@ -432,6 +469,9 @@ proc tree_measure {insts} {
     lassign [tree_pins $inst] input output
     set name [$inst getName]
     set net [[$inst findITerm $output] getNet]
+    if {$net == "NULL"} {
+      continue
+    }
     set late 0.0
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
@@ -475,6 +515,7 @@ proc tree_size_level {insts candidates} {
       lappend choices [list $name [expr {$start + [tree_delay $name $load] + [dict get $state wire]}]]
     }
     if {$choices eq {}} {
+      incr ::tree_over_slew
       set name [lindex [lsearch -all -inline $candidates ${family}*] end]
       set choices [list [list $name [expr {$start + [tree_delay $name $load] + [dict get $state wire]}]]]
     }
@@ -517,6 +558,7 @@ proc tree_balance {clock} {
     }
   }
   set ::tree_state [dict create]
+  set ::tree_over_slew 0
   tree_measure [concat $taps $firsts $leaves]
   set buffers [lmap size {4 6f 8 10 12f 16f 24} {format BUFx%s_ASAP7_75t_SL $size}]
   set gates [lmap size {2 3 4 5} {format ICGx%s_ASAP7_75t_SL $size}]
@@ -526,4 +568,7 @@ proc tree_balance {clock} {
   utl::report [format "clock tree %s: %d gates and branch buffers sized to %.1f ps at their latest load" $clock [llength $firsts] $target]
   set target [tree_size_level $leaves $buffers]
   utl::report [format "clock tree %s: %d leaf buffers sized to %.1f ps at their latest sink" $clock [llength $leaves] $target]
+  if {$::tree_over_slew > 0} {
+    utl::warn FLW 969 "clock tree $clock: $::tree_over_slew cells meet the slew cap with no size, and take the largest"
+  }
 }

@@ -72,10 +72,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply.tcl
 
 # clock tree
 # the trees are built by flow/clock_tree.tcl in a stage of its own (flow/cts_stage.tcl, make cts): an
-# h-tree of 32 taps on an 8 x 4 grid for clk, one tap for ring_clk, every sink two cells below its tap.
+# h-tree to the tap points of a 16 x 8 grid for clk, one tap for ring_clk, every sink two cells below its tap.
 # clock wires are estimated on M5.
-export PBCH_TREE_COLUMNS = 8
-export PBCH_TREE_ROWS = 4
+export PBCH_TREE_COLUMNS = 16
+export PBCH_TREE_ROWS = 8
 
 # repair margins
 # hold: the worst hold slack of full-p4c read +4.3 ps at global route and -8.4 ps once the routed

@@ -157,7 +157,7 @@ def main():
     if args.budget:
         models = {cell: (intercept, slope, cap) for cell, intercept, slope, cap, _ in rows}
         print(f"{'level':24} {'cell':22} {'wire um':>8} {'load fF':>8} {'cell ps':>8} {'wire ps':>8} {'total ps':>9}")
-        for name, master, branch, load, delay, flight, total in budget(models, 346.68, 168.48, 8, 4, 19.3, 0.172):
+        for name, master, branch, load, delay, flight, total in budget(models, 346.68, 168.48, 16, 8, 19.3, 0.172):
             print(f"{name:24} {master:22} {branch:8.1f} {load:8.1f} {delay:8.1f} {flight:8.1f} {total:9.1f}")
         return 0
     if args.tcl:
