@@ -608,6 +608,17 @@ level is brought to the arrival that its lighter cells reach. The structure cann
 
 SRAMs are clocked like ungated registers, so their clock pins arrive within the registers' span.
 
+Size
+====
+
+The planned size is about 140,000 cells at ``PE_PER_PATH`` = 4, with 14,458 registers. Unit
+syntheses put the decoder at 44,000 cells (45,700 at 8 PEs per path and 54,600 at 16), the DMRS
+correlator at 20,000, the channel estimator at 23,000 and rate recovery at 13,000, of which 4,096
+flops are the channel LLR array. The flop arrays, the pointer crossbar and the eight-hypothesis
+correlator set the size rather than the PE count, so 4 PEs per path is the nearest setting. The
+frozen RTL synthesized to 139,298 cells (run full-p4c). Removing the write-back arms and table copy
+that no input selects took it to 137,104 cells (run full-a1).
+
 Floorplan
 =========
 
