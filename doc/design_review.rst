@@ -344,3 +344,60 @@ netlist. The clock nets' layers come from the router's source, not from a global
 tree. Whether the detailed router keeps the trunk rule's spacing, the FF corner and hold after the
 tree, and the sign-off clock check were not looked at. The cases without a register, with an SRAM
 region only and with a macro point without a free edge were worked by reading, not by a run.
+
+Action taken
+------------
+
+The tree was changed before the closure run (commit ``728870f``) and built again tree-only on the
+same placed database (``w16x8``, placement estimate with M5 RC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - id
+     - action
+     - state
+   * - C1
+     - Tap points on a 16 x 8 grid, and at most 16 first cells a tap buffer: a region with more
+       gets further tap buffers side by side on the same parent, so the depth stays the same. The
+       worst load-pin slew below a tap is 43.4 ps at SS, and no clock pin of ``clk`` exceeds
+       44.3 ps.
+     - fixed, to be confirmed at TT after routing
+   * - C2
+     - The trunk and tap nets of each clock are collected apart, every one gets the rule (now
+       double width and double spacing), and the stage stops if one lacks it (257 nets).
+     - fixed
+   * - C3
+     - A one-tap tree places its tap at the centroid of its registers.
+     - fixed; ``ring_clk`` 127.5 ps, skew 14.1 ps
+   * - C4
+     - The driver cap was lowered to 40 ps. The slews at the loads were timed on ``w16x8``, but the
+       stage does not yet stop on them.
+     - open
+   * - C5
+     - The stage warns (FLW 969) with the count of cells that no size brings under the cap
+       (4 of ``clk`` and 2 of ``ring_clk`` in ``w16x8``); it does not stop.
+     - open
+   * - C6
+     - The specification states the leaf nets' range, M2 to M7. A global route of ``w8x4``
+       confirms it: leaf guides lie 94% on M1 to M3, trunk guides 59% on M5 and M6. The closure
+       run's floorplan carries M5.
+     - fixed in the text; leaf estimate still on M5
+   * - C7
+     - The budget is given as the bound of a fully loaded branch for the new grid (360 ps), with
+       the sizing as what brings the tree under the limit, and the 300 ps build target is stated as
+       a miss of the structure. ``w16x8`` reads 317.2 ps with a skew of 31.8 ps.
+     - reworded; target missed
+   * - C8
+     - Not changed here; the eco stage's new-cell step is reworked separately.
+     - open
+   * - C9, C10, C11
+     - Not changed.
+     - open
+   * - C12
+     - A gate without a GCLK net is left out of the measure.
+     - fixed
+   * - C13
+     - Blank line and outline corrected.
+     - fixed
