@@ -15,7 +15,7 @@ set_max_delay 10000 -from [get_ports scan_en]
 # leaf loop
 # the candidate update, the penalty sum and the pruning compare keep 80 ps of setup slack for the
 # saturation change that is planned on them. implementation only: sign-off times them at the period.
-set leaf_loop [get_pins -quiet {u_dec.cand_metric*/D u_dec.metric*/D u_dec.penalty*/D u_dec.u_sort.beats_q*/D}]
+set leaf_loop [get_pins -quiet {u_dec.cand_metric*/D u_dec.metric*/D u_dec.penalty[*/D u_dec.u_sort.beats_q*/D}]
 if {[llength $leaf_loop] > 0} {
   set_max_delay [expr {1250 - 35 - 80}] -to $leaf_loop
 }
