@@ -171,7 +171,11 @@ ir-macro:
 include eco/eco.mk
 # end flow
 
-# layout picture of the placed design (runs/place.png)
+# layout picture of a database: units, macros by role and the clk tree
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_OUT ?= runs/layout.png
 picture:
-	LAYOUT_ODB=$(FLOW_BUILD)/placed.odb LAYOUT_BOXES=$(FLOW_BUILD)/placed.boxes openroad -exit -no_splash -threads 1 scripts/layout_dump.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_BUILD)/placed.boxes runs/place.png 900
+	dump=$$(mktemp) && \
+	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_BOXES=$$dump openroad -exit -no_splash -threads 1 scripts/layout_dump.tcl && \
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $$dump $(PICTURE_OUT) 900; \
+	status=$$?; rm -f $$dump; exit $$status
