@@ -169,6 +169,7 @@ flow-gate-selftest:
 ir-macro:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/ir_macro_only.tcl) RUN_LOG_NAME_STEM=ir_macro_only
 include eco/eco.mk
+include handoff.mk
 # end flow
 
 # layout picture of a database: units, macros by role and the clk tree
