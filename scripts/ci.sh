@@ -7,7 +7,7 @@ log_dir=build/ci
 mkdir -p "$log_dir"
 rm -f "$log_dir"/*.status
 flow_cores=${NUM_CORES:-8}
-jobs=${CI_JOBS:-4}
+jobs=${CI_JOBS:-6}
 passed=0
 failed=0
 failures=()

@@ -89,12 +89,49 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` calls it). It runs, with logs in `build/ci/`: the tool
-check, the model's self-test, the case check, the unit benches, the self-tests of the four-state
-and scan shift simulations and of the GDS wire patch, `signoff run --only lock,design,bench,coverage,mutants`, the flow
-through placement, the flow gate (unconstrained endpoints, unmatched constraints, illegal
-macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan
-and scan check with its self-test. It ends with a line `N passed, N failed`.
+The test command is `make ci` (`.ci/run` calls it). It ends with a line `N passed, N failed`, and
+each step's log is in `build/ci/`. The flow runs through global placement (ORFS step 3_3, `make
+global-place`), and the checks on the placed design read its database `3_3_place_gp.odb`. The
+function checks and the short steps run beside synthesis, and the four placement checks run side
+by side once the database is written.
+
+| step | contents | time (s) |
+|---|---|---|
+| `tools` | `scripts/check_tools.sh` | 1 |
+| `model` | the reference model's self-test | 7 |
+| `cases` | `make check-cases` | 14 |
+| `units` | `make unit` | 167 |
+| `fourstate` | self-test of the four-state simulation | 32 |
+| `scan_shift_selftest` | self-test of the scan shift simulation | 18 |
+| `gds_patch_selftest` | self-test of the GDS wire patch | 3 |
+| `global_place` | synthesis 1,277 (Yosys 1,235, of which ABC 502), floorplan 122, ORFS 3_1 to 3_3 300 | 1,720 |
+| `function` | `signoff run --only lock,design,bench,coverage,mutants` (bench and coverage 637, mutants 1,916) | 1,921 |
+| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 282 |
+| `early` | `signoff run --early` on the global placement | 379 |
+| `floorplan` | `make check-floorplan`: outline, utilization, macros, pins, scan chains | 7 |
+| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 36 |
+| whole run | | 2,100 |
+
+The times are those of the CI run of commit `7921b59` on a clean clone, with `NUM_CORES=4` for
+the flow and `CI_JOBS=2` for the sign-off runs while other jobs shared the machine. The defaults
+are 8 and 6. The earlier CI, which ran the short steps first and the flow through detailed
+placement, took 4,780 s.
+
+CI places without the timing-driven and routability-driven modes (`GPL_TIMING_DRIVEN=0
+GPL_ROUTABILITY_DRIVEN=0` on its command line, while `flow/config.mk` keeps both on). These
+modes move cells and add repair buffers, whereas the checks that CI runs judge constraints,
+macros, supply connections, taps, pins and scan chains. On the input of the CI run above, with
+one thread, step 3_3 takes 173 s this way and 989 s with both modes, in which each of the two
+timing-driven updates takes 300 s and eight routability passes take 194 s. CI therefore does not
+exercise the two modes, and `make place` does.
+
+The flow gate legalizes the global placement in memory with the detailed placer before
+`check_placement` and `check_power_grid`, because both judge cells on rows. The database on disk
+is not changed. Placement connects the supply pins of the buffers that it adds
+(`flow/place.tcl`), so the gate judges every cell. The early check needs no legal placement,
+since it judges constraints and taps and leaves legal placement and slack to the whole run
+(`signoff help early`). It does need the scan ports, which are stitched at the end of global
+placement.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`synth`, `floorplan`, `place`,
 `cts`, `route`, which ends with the eco stage, and `finish`, whose GDS gets the database's wire
