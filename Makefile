@@ -62,7 +62,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pbch/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place global-place cts route eco finish gds-patch gds-patch-selftest power-sources check-utilization-start check-utilization check-slvt check-clock-tree own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-selftest own-checks place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
+.PHONY: synth floorplan place global-place cts cts-tree route eco finish gds-patch gds-patch-selftest power-sources check-utilization-start check-utilization check-slvt check-clock-tree own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-selftest own-checks place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
 
 synth:
 	$(ORFS) synth
@@ -81,9 +81,23 @@ place: floorplan
 global-place: floorplan
 	$(ORFS) 3_3_place_gp
 
-# clock trees and their repair (flow/cts_pre.tcl, flow/cts_post.tcl)
+# clock trees and their repair in a stage of the project's own (flow/cts_stage.tcl): the flow's
+# run target pipes its log through tee, so the stage is judged by the database that it writes
 cts: place
-	$(ORFS) cts
+	if [ ! $(FLOW_RESULTS)/4_cts.odb -nt $(FLOW_RESULTS)/3_place.odb ]; then \
+	  rm -f $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.sdc; \
+	  /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' -o $(FLOW_BUILD)/cts.time \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/cts_stage.tcl) RUN_LOG_NAME_STEM=4_1_cts; \
+	  cat $(FLOW_BUILD)/cts.time; \
+	  test -s $(FLOW_RESULTS)/4_1_cts.odb -a -s $(FLOW_RESULTS)/4_cts.sdc || exit 1; \
+	  $(ORFS) do-4_cts; \
+	fi
+
+# the trees alone on the placed database, judged by the clock tree check on the placement estimate
+cts-tree: place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_stage.tcl) RUN_LOG_NAME_STEM=4_1_tree PBCH_CTS_TREE_ONLY=1
+	CHECK_ODB=$(FLOW_RESULTS)/4_1_tree.odb CHECK_SDC=constraints/func.sdc CHECK_CLOCK_LAYER=M5 \
+	  openroad -exit -no_splash -threads 4 scripts/check_clock_tree.tcl
 
 # global route with repair, then detailed route
 route: cts
