@@ -89,6 +89,12 @@ step units make unit
 step fourstate make fourstate-selftest
 step scan_shift_selftest make scan-shift-selftest
 step gds_patch_selftest make gds-patch-selftest
+step polar_walk tests/polar_walk/run.sh
+step rr_seed tests/rr_seed/run.sh
+step handoff_selftest make handoff-selftest
+step closure_slack_selftest tests/cases/closure_slack/selftest.sh
+step bench_rev_b make bench-rev-b ECO_BUILD=build/ci/eco
+step bench_rev_c make bench-rev-c ECO_BUILD=build/ci/eco
 collect global_place
 
 # checks on the global placement

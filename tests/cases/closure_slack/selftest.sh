@@ -6,7 +6,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/cases/closure_slack
-work=$(realpath -m "${1:-$root/build/h_slack/selftest}")
+work=$(realpath -m "${1:-$root/build/closure_slack_selftest}")
 script=$root/scripts/closure_slack.tcl
 rm -rf "$work"
 mkdir -p "$work"
