@@ -117,5 +117,5 @@ Commands::
    tests/polar_walk/run.sh 4 8 2 16
    tests/rr_seed/run.sh
    make unit
-   signoff run signoff/pbch.toml --only lock,design,bench -j 4 --out build/h_rtl/bench
-   signoff run signoff/pbch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/h_rtl/signoff
+   signoff run signoff/pbch.toml --only lock,design,bench -j 4 --out build/rtl_removals/bench
+   signoff run signoff/pbch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/rtl_removals/signoff
