@@ -141,3 +141,15 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      - 0 from the router and the routing check; deck: no judged marker in the sampled windows
      - 20,316 (sign-off)
      - ``eco-p4c.rst``
+   * - full-a1
+     - ``0372a3f``
+     - 4
+     - global route (designed clock trees, frozen outline, 20 ps repair margins); detailed route running
+     - 137,104 (synthesis)
+     - -2.6 (global-route estimate)
+     - -0.003
+     - -14.2
+     - 0
+     -
+     -
+     - ``full-a1.rst``

@@ -1,0 +1,138 @@
+Closure run of the base revision
+================================
+
+Run full-a1 is the first pass of the flow of this revision: the RTL with the write-back and table
+removals (``0372a3f``), the frozen outline, the designed clock trees and the new repair margins.
+Synthesis to placement ran with the flow of ``054733a``, the tree stage and global route with
+``a822b81`` (the tree stage's enable-net repair and the leaf-loop pattern), 8 threads up to the
+tree, 10 at global route and 12 for detailed routing. Results are in ``build/a1``.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - elapsed
+     - peak memory
+   * - synthesis (Yosys)
+     - 19 min 55 s
+     - 3.4 GB
+   * - netlist to database, floorplan, macros, taps, grid
+     - 3 min 14 s
+     - 1.4 GB
+   * - global placement (3_1 and 3_3, timing- and routability-driven)
+     - 26 min 47 s
+     - 2.7 GB
+   * - port buffers, repair and setup repair (3_2, 3_4)
+     - 3 min 56 s
+     - 1.7 GB
+   * - detailed placement
+     - 3 min 18 s
+     - 1.6 GB
+   * - clock trees and repair (the project's stage)
+     - about 23 min, from the log's times
+     - not measured (the stage is timed from the next run on)
+   * - global route with repair
+     - 60 min 3 s (pin access 9 min, routing 7 min, repair 40 min)
+     - 4.4 GB
+
+Synthesis and floorplan
+-----------------------
+
+.. code-block:: text
+
+   137104 2.64E+04 cells                       (139,298 in full-p4c)
+   outline: cells 17004.4 um2, macros 9604.0 um2
+   outline: die 0 0 351.000 175.500, core 2.160 2.160 348.840 170.640
+   outline: starting utilization 45.56%
+
+Placement
+---------
+
+The leaf-loop endpoints (``u_dec.cand_metric``, ``u_dec.metric``, ``u_dec.penalty``,
+``u_dec.u_sort.beats_q``) carry a bound 80 ps under the period in the flow's constraints, and
+repair closes setup 20 ps short of the period.
+
+.. code-block:: text
+
+   worst slack max -51.51    tns max -1393.68    (after repair_design)
+   worst slack max 1.15      tns max 0.00        (after setup repair)
+
+Clock trees
+-----------
+
+The first attempt stopped in its setup repair: the gate clones had added their test-enable pins to
+``scan_en``'s nets, about 500 more pins, and a path from ``scan_en`` read 74 ns against its 10 ns
+bound. The stage now repairs the enable and test-enable nets before timing repair.
+
+.. code-block:: text
+
+   clock tree clk: 1480 registers, 11 srams, 12553 gated registers behind 136 gates
+   clock tree clk: 251 trunk and tap buffers, 114 taps, 61 branch buffers, 537 gate clones, 903 leaf buffers
+   clock tree ring_clk: 94 registers, 0 srams, 331 gated registers behind 2 gates
+   clock tree: 253 trunk and tap nets on the trunk rule
+   clock tree clk: 126 taps sized to 265.7 ps at their latest load
+   clock tree clk: 734 gates and branch buffers sized to 286.9 ps at their latest load
+   clock tree clk: 903 leaf buffers sized to 316.5 ps at their latest sink
+   [WARNING FLW-0969] clock tree clk: 4 cells meet the slew cap with no size, and take the largest
+   [INFO RSZ-0038] Inserted 988 buffers in 45 nets.          (enable and test-enable nets)
+   worst slack max -142.25   worst slack min -36.73
+   [INFO RSZ-0045] Inserted 372 buffers, 1 to split loads.
+   [INFO RSZ-0051] Resized 920 instances: 218 up, 0 up match, 0 down, 702 VT
+   [INFO RSZ-0046] Found 11888 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 12270 hold buffers.
+   worst slack max 19.25     worst slack min -11.07
+
+The clock tree check on the tree stage's database (placement estimate, clock wires on M5, SS):
+
+.. code-block:: text
+
+   clk: 14044 sinks (11 macro), insertion 284.8 to 317.3 ps, skew 32.5 ps, from clk
+   ring_clk: 425 sinks (0 macro), insertion 109.3 to 126.4 ps, skew 17.1 ps, from ring_clk
+
+against 385.8 to 590.1 ps and a skew of 204 ps for full-p4c's stock tree on the same estimate.
+Skew meets the 60 ps build target and insertion misses the 300 ps one, as the specification's
+budget expects. The hold margin of 20 ps took 12,270 buffers, one for almost every endpoint within
+20 ps. The one left at -11 ps (``u_chest.est_next[42]``'s scan input)
+was not among the three worst hold endpoints after global route.
+
+Global route
+------------
+
+The layer adjustments now keep half of M2 and 35% of M3 for pin access and 15% of the layers
+above. No overflow, and the router put 27% less wire on M2 than in full-p4c:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)         full-p4c demand (usage)
+   M2       897739    442007    49.24%            603240 (44.52%)
+   M3      1493301    602400    40.34%            711158 (39.69%)
+   M4      1535475    375054    24.43%            292491 (21.24%)
+   M5      1602645    235891    14.72%            193994 (13.62%)
+   M6      1103009     92545     8.39%             91233  (9.44%)
+   M7      1295254     30069     2.32%             26263  (2.32%)
+   Total wirelength: 1276913 um
+
+Repair at global route:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 40 buffers in 26 nets.            (slew, 20% margin)
+   [INFO RSZ-0099] Repairing 32 out of 655 (5.00%) violating endpoints...   (under the 20 ps margin)
+   [INFO RSZ-0051] Resized 2460 instances: 150 up, 0 up match, 0 down, 2310 VT
+   [INFO RSZ-0046] Found 1309 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1589 hold buffers.
+
+Timed again from the stored guides (both corners, ``5_1_grt.sdc``):
+
+.. code-block:: text
+
+   worst slack max -2.6      tns max -2.6       (u_corr.energy[0][47], one endpoint)
+   worst slack min -14.2                        (u_dec.u_llr_a.u_macro/wd_in[184], SRAM inputs)
+   no slew or capacitance violator
+
+The setup margin of 20 ps was not reached everywhere, since repair at global route takes only the
+worst 5% of endpoints. The hold misses left are SRAM data inputs.

@@ -9,83 +9,73 @@ payload, SFN, half-frame bit, SSB index and CRC status. Configuration and status
 register ring with its own clock. The block is SystemVerilog, implemented flat on ASAP7 at
 800 MHz with OpenROAD-flow-scripts and its own Tcl hooks, with 11 SRAM macros.
 
-![routed layout of run full-p4c, M3 to M6](runs/route.png)
+![layout of run full-a1 after global route: SRAM macros, unit regions (unnamed logic coloured by its neighbours' unit) and the clk tree](runs/layout.png)
 
-**Status: not signed off.** The first full pass (run `full-p4c`, RTL of commit `101ac97`) is
-routed (the router ended with no violation), and its eco stage, filled GDS and complete sign-off
-run have been made again on the same routed database (run `eco5`, flow of commit `be52f6c`;
-sign-off run `signoff-eco5`, every check in both modes at every corner, recorded with
-`--record` in `runs/signoff.csv`). Its verdict is FAIL on one hold endpoint that misses by
-0.09 ps; the slew limit (13 pins at SS) and the clock slew limit (one clock pin) stand open;
-setup, layout rules, layout against netlist, the routing check, drop and the gate-level bench
-pass. Each miss stands in `signoff/pending` with its figure. The clock trees miss their insertion
-and skew targets (own check). Each figure below names the run that made it; run records are in
-`runs/`, and `runs/signoff-eco5-items.csv` lists every item of the sign-off run.
+**Status: not signed off.** Revision A's RTL changed after the first full pass: the write-back arms
+and table copy that no input selects were removed (`0372a3f`, `runs/rtl-removals.rst`). Its
+closure run `full-a1` (flow of `a822b81`) has a designed clock tree and has passed global route
+with no overflow; its detailed route was running when this README was written, so this revision
+has no routed database, GDS or sign-off run yet. The last complete sign-off run, `signoff-eco5`,
+was made on the RTL before the removals (`101ac97`); its verdict was FAIL on one hold endpoint
+(-0.09 ps), with slew and clock slew open, and its figures below are marked with that run. The two
+late changes exist as patches with passing benches, but revisions B and C have no layout yet, and
+release 1.0 has not been made.
 
-| target (specification) | measured | run |
+| target (specification) | measured | run, commit |
 |---|---|---|
-| one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 cycles (0.81 of the budget); interval between results 2,994 | bench `workload`, commit `101ac97` |
-| placed WNS within 5% of the 1,250 ps period at SS (-62 ps or better) | -3.8 ps, TNS -0.02 ns, clean run of the committed flow with setup repair at placement (full-p4c, placed before that repair, read -106 ps) | `place-p4e`, commit `df00de9` |
-| core clock 1,250 ps at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty, after routing | setup met, +0.59 ps (`func`, SS) | `signoff-eco5` on `eco5` |
-| hold at FF | -0.09 ps, 1 endpoint (a scan input, `func` and `shift`): **missed** | `signoff-eco5` on `eco5` |
-| slew at most 320 ps (Liberty) | 13 pins over at SS, 8 at TT, 26 at FF, worst 343 ps on the scan enable of the result registers: **open** | `signoff-eco5` on `eco5` |
-| clock slew at most 60 ps at TT | 90 ps at one of 14,458 clock pins: **open** | `signoff-eco5` on `eco5` |
-| about 50,000 cells (ceiling 100,000; a synthesized netlist of at most 150,000) | 139,298 cells after synthesis: the sign-off size check passes, 2.8 times the plan | `full-p4c` |
-| 2:1 outline at 46% starting utilization | die 351.000 x 175.500 um, core 346.680 x 168.480 um, 46.00% | `full-p4c` |
-| final utilization (own check, at most 70%) | 42.05% (20,523 of 48,805 um2 outside the macros) | `eco5` |
-| SLVT share at most 32% of cells (own check) | 8.52% | `eco5` |
-| core clock insertion at most 350 ps, skew within 80 ps at SS (own check, extracted) | 365 to 481 ps, skew 116 ps: **missed** | `eco5` (tree of `full-p4c`) |
-| ring clock, same targets | 172 to 193 ps, skew 21 ps | `eco5` |
-| routing on M2 to M7, M8 and M9 power only | no global-route overflow (M2 44.5%, M3 39.7%); detailed route 0 violations after 6 passes | `full-p4c` |
-| layout rules and layout against netlist | deck: no judged marker in the 130 sampled windows; no wire missing from the GDS; metal and vias traced to the pins with no short or open (the kit has no LVS deck) | `signoff-eco5` on `eco5` |
-| modes func and shift; full scan and clock gating | 16 chains stitched by location (15 x 935 or 936 on `clk`, 425 on `ring_clk`); the scan shift simulation of the final netlist passes every chain | `eco5` |
-| RTL lines and branches covered, 90% each | 100% and 100% with three listed exclusions | `signoff-eco5` |
-| supply grid and drop (at most 3%), power | pass; static drop 0.96% on VDD and 1.31% on VSS from the bump feed points | `signoff-eco5` |
+| one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 cycles (0.81 of the budget) | bench, `0372a3f` |
+| size: about 140,000 cells planned at 4 PEs per path (the locked size check admits 150,000 synthesized) | 137,104 cells after synthesis | `full-a1`, `0372a3f` |
+| outline fixed at RTL freeze: die 351.000 x 175.500 um (61,600.5 um2), core 346.680 x 168.480 um | as fixed; starting utilization 45.56% | `full-a1` |
+| placed WNS within 5% of the period at SS (-62 ps or better) | +1.15 ps after setup repair (leaf loop bound 80 ps tighter) | `full-a1`, `054733a` |
+| clk insertion at most 350 ps and skew within 80 ps at SS, after routing (build targets 300 and 60 ps) | 284.8 to 317.3 ps, skew 32.5 ps on the tree stage's placement estimate; after routing not yet measured | `full-a1`, `a822b81` |
+| ring_clk, same limits | 109.3 to 126.4 ps, skew 17.1 ps (placement estimate) | `full-a1`, `a822b81` |
+| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty, after routing | -2.6 ps at one endpoint on the global-route estimate; after routing not yet measured (`signoff-eco5`: +0.59 ps) | `full-a1`, `a822b81` |
+| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | not yet measured (the routed `eco5` read 4.7, 1.8 and 280.5 ps for candidate update, penalty sum and compare, without the tighter bound) | `eco5`, `101ac97` |
+| hold at every corner | -14.2 ps at SRAM data inputs on the global-route estimate (`signoff-eco5`: -0.09 ps) | `full-a1`, `a822b81` |
+| slew at most 320 ps | no violator on the global-route estimate (`signoff-eco5`: 13 pins over at SS) | `full-a1`, `a822b81` |
+| clock slew at most 60 ps at TT | at most 44 ps at SS at any clk pin on the tree-only estimate of full-p4c's placement (`signoff-eco5`: 90 ps at one pin) | `w16x8` tree-only, `728870f` |
+| routing on M2 to M7, M8 and M9 power only | no global-route overflow (M2 49.2%, M3 40.3% of the adjusted capacity) | `full-a1`, `a822b81` |
+| layout rules, layout against netlist, drop, gate-level bench, coverage, mutants | pass in `signoff-eco5` on the earlier RTL; coverage 1,760 of 1,760 lines and 653 of 653 branches and mutants 30 of 30 and 17 of 20 on the current RTL | `signoff-eco5`; `0372a3f` |
+| final utilization (at most 70%) and SLVT share (at most 32%), own checks | 42.05% and 8.52% on the earlier RTL | `eco5` |
+| CI at most 45 minutes | 2,100 s, 13 steps | CI of `7921b59` |
+
+Stage times and peak memory of the closure run are in `runs/full-a1.rst`.
 
 ## What is closed and open
 
 Closed: the specification, interface specification and design-review table; the bit-exact
-reference model with 26 generated SSB cases; the whole RTL at full size; the self-checking
-top-level bench (11 runs, results and ring status compared bit-exactly with the model) and unit
-benches; coverage; constraints for `func` and `shift`; the flow from synthesis to GDS with its
-own hooks for floorplan, macros, pins, grid, scan swap and stitching, setup repair at placement,
-clock trees, SRAM clock buffers and an eco stage on the routed database (flavour swaps for
-setup, slew and hold, read against the extracted wires, and supply via stacks shortened within
-the layout rules); a patch that draws into the GDS the wire ends that the DEF-to-GDS merge drops; the project's
-own sign-off scripts (starting and final utilization, SLVT share, clock insertion and skew,
-four-state reset simulation, scan shift simulation), each with a self-test that shows it failing
-on a bad input; a routed, filled GDS of the full design and a complete, recorded sign-off run of it.
+reference model with its generated SSB cases; the whole RTL at full size; the self-checking
+top-level bench, with resets of minimum length in every cycle of both ring transfers, and unit
+benches; coverage; constraints for `func` and `shift`; the flow from synthesis to GDS with its own
+hooks for the frozen outline, macros, pins, grid, scan swap and stitching, setup repair at
+placement, the designed clock trees (`flow/clock_tree.tcl`, reviewed in the design review's
+"Clock tree plan"), an eco stage on the routed database, and a patch for the wire ends that the
+DEF-to-GDS merge drops; the project's own sign-off scripts, each with a self-test that fails on a
+bad input; hand-off views by `make handoff` with their check (`doc/integration.rst`, figures of
+`eco5`); the closure slack report (`scripts/closure_slack.tcl`: leaf-loop stages and macro-read
+paths with the SRAM read scaled by the cells' SS-to-TT ratio of 1.387); and the two late changes as
+patches (`eco/rev_b.patch`, `eco/rev_c.patch`) with their benches and sign-off configurations
+(`signoff/pbch_eco1.toml`, `signoff/pbch_eco2.toml`).
 
-RTL freeze: the RTL is frozen at commit `101ac97`. From here an RTL change needs a reason from a
-report, a review or a failing test, recorded in `runs/`.
+The RTL was frozen at `101ac97`; since then it has changed once, for the removals of `0372a3f`,
+whose reasons and checks are recorded in `runs/rtl-removals.rst`.
 
 Open:
 
-- Sign-off misses of `signoff-eco5`, each in `signoff/pending`:
-  - hold -0.09 ps at `u_ctrl.last_best_score[16]`'s scan input, from
-    `u_ctrl.g_tag[1].best_score_q[18]` through one hold buffer. The eco's hold swaps found no cell
-    on that path with a slower flavour left and 20 ps of setup slack through it.
-  - slew: 13 pins over 320 ps at SS (8 at TT, 26 at FF), the scan enable pins of the result
-    registers (343 ps) and a few repair buffers. Their drivers already have the fastest flavour;
-    they need buffers, and new cells on the routed database cost a detailed route of the whole
-    design (run `eco4`, stopped at 20% of its first pass with the machine's memory full).
-  - one clock pin over the 60 ps clock slew limit at TT (90 ps): a flop 118 um from the rest of
-    its clock-gate branch. A clock buffer halfway needs the same detailed route.
-- The eco stage's detailed route for new cells (`flow/eco_cells.tcl`, `PBCH_ECO_NEW_CELLS = 1`)
-  has not run to its end; it is not part of the committed flow's default.
-- Clock insertion and skew (own check `clock_tree`). The tree builder puts the 136 clock gates on
-  a tree of their own and delays the ungated registers to meet them; after routing the registers
-  spread over 116 ps (`runs/full-p4c.rst`). A tree of SLVT buffers lowered the earliest arrival
-  by about 45 ps on a tree-only run but did not narrow the spread.
-- Cell count: 2.8 times the planned 50,000 (`runs/trial-p8.rst`).
-- Three mutants survive the draws (21 of `all`, 92 and 102 of `control`). Reading the netlist and
-  the RTL shows that none of them can change an output: 21 flips a bit of a table copy that no
-  input selects, 92 adds LLR macro reads whose data is never captured, and 102 resets a stage-7
-  pointer only in cycles where it is not read (the last rests on a probe over 40 decodes, not on
-  a proof). No bench test can catch them, so they stay listed; both draws pass their bars.
-- CI takes far longer than the 20 minutes aimed at: synthesis alone takes about 35 minutes and
-  global placement about 27 (`place-p4e`).
-- Detailed routing needs 48 GB at 10 or 12 threads, the machine's whole memory plus swap.
+- The closure run `full-a1`: detailed route, eco stage, GDS, the complete sign-off run with
+  `--record`, and the own checks. `signoff/pending` still lists the misses of `signoff-eco5`.
+- The clock tree's insertion and skew after routing. The structure reaches about 317 ps on the
+  placement estimate, so the 300 ps build target is missed by design (specification, "Insertion
+  budget"); the 350 ps limit is still to be confirmed with extracted parasitics.
+- The post-route eco stage for new cells routed on the changed nets alone: a method is being
+  built and is not part of the flow yet.
+- Revisions B and C: the ECOs on A's signed-off database, their sign-off runs, hand-off views and
+  release 1.0. Late change 1 as specified makes a list whose metrics all reach full scale collapse
+  to the all-zero word, which passes the CRC (described in the revision B section that its patch
+  adds to the specification); this needs a decision before the change is approved.
+- Three mutants survive the draws of the current RTL (92 and 102 of `control`, and 110, which the
+  earlier runs set aside); none is shown to change an output, and no test catches them.
+- Detailed routing of full-p4c needed 48 GB; `full-a1` starts it with 27% less M2 wire.
 
 ## Building and testing
 
@@ -169,5 +159,7 @@ committed.
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface specification, constraints, design review |
 | `runs/` | run table, run records and the layout picture |
+| `eco/` | the late changes as patches on the base, and `eco.mk`, which builds and benches each revision |
+| `handoff.mk` | hand-off views of a finished run (`make handoff`) |
 
 The design is flat, with one sign-off level, so flat timing across levels does not apply.
