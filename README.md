@@ -37,7 +37,7 @@ release 1.0 has not been made.
 | routing on M2 to M7, M8 and M9 power only | no global-route overflow (M2 49.2%, M3 40.3% of the adjusted capacity) | `full-a1`, `a822b81` |
 | layout rules, layout against netlist, drop, gate-level bench, coverage, mutants | pass in `signoff-eco5` on the earlier RTL; coverage 1,760 of 1,760 lines and 653 of 653 branches and mutants 30 of 30 and 17 of 20 on the current RTL | `signoff-eco5`; `0372a3f` |
 | final utilization (at most 70%) and SLVT share (at most 32%), own checks | 42.05% and 8.52% on the earlier RTL | `eco5` |
-| CI at most 45 minutes | 2,100 s, 13 steps | CI of `7921b59` |
+| CI at most 45 minutes | 2,100 s, 13 steps (CI of `7921b59`); with the six steps added since, 3,721 s on a loaded machine (CI of `4979a84`) | CI of `7921b59` and `4979a84` |
 
 Stage times and peak memory of the closure run are in `runs/full-a1.rst`.
 
@@ -94,6 +94,11 @@ by side once the database is written.
 | `fourstate` | self-test of the four-state simulation | 32 |
 | `scan_shift_selftest` | self-test of the scan shift simulation | 18 |
 | `gds_patch_selftest` | self-test of the GDS wire patch | 3 |
+| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 122 * |
+| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 18 * |
+| `handoff_selftest` | self-test of the hand-off view check | 2 * |
+| `closure_slack_selftest` | self-test of the closure slack report | 12 * |
+| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 324 and 215 * |
 | `global_place` | synthesis 1,277 (Yosys 1,235, of which ABC 502), floorplan 122, ORFS 3_1 to 3_3 300 | 1,720 |
 | `function` | `signoff run --only lock,design,bench,coverage,mutants` (bench and coverage 637, mutants 1,916) | 1,921 |
 | `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 282 |
@@ -102,7 +107,10 @@ by side once the database is written.
 | `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 36 |
 | whole run | | 2,100 |
 
-The times are those of the CI run of commit `7921b59` on a clean clone, with `NUM_CORES=4` for
+Times marked * come from the clean-clone CI run of commit `4979a84` (19 passed, 0 failed), which
+took 3,721 s in all with `NUM_CORES=2` and `CI_JOBS=2` beside a detailed route of 12 threads, so its
+global placement (3,098 s) and function checks (2,859 s) ran far slower than the figures here. The
+other times are those of the CI run of commit `7921b59` on a clean clone, with `NUM_CORES=4` for
 the flow and `CI_JOBS=2` for the sign-off runs while other jobs shared the machine. The defaults
 are 8 and 6. The earlier CI, which ran the short steps first and the flow through detailed
 placement, took 4,780 s.
