@@ -365,8 +365,9 @@ same placed database (``w16x8``, placement estimate with M5 RC):
        44.3 ps.
      - fixed, to be confirmed at TT after routing
    * - C2
-     - The trunk and tap nets of each clock are collected apart, every one gets the rule (now
-       double width and double spacing), and the stage stops if one lacks it (257 nets).
+     - The trunk and tap nets of each clock are collected apart, every one gets the rule of
+       double spacing, and the stage stops if one lacks it (257 nets). A double width was tried
+       and dropped: the width tables of M2 to M7 do not allow it (run full-a1).
      - fixed
    * - C3
      - A one-tap tree places its tap at the centroid of its registers.

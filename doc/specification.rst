@@ -481,8 +481,8 @@ across its wider side, so every tap point is eight buffers and the same wire len
 Tree buffers whose point falls on a macro or its 2.5 um halo move to the nearest free point, and
 regions that hold no clock pin get no tap. A tap buffer drives at most 16 first cells, and a tap
 point whose region holds more gets further tap buffers side by side on the same parent, so the
-depth does not change. The trunk and tap nets carry a non-default rule of double width and double
-spacing. Global routing keeps clock nets that drive no register or SRAM pin, which are the trunk,
+depth does not change. The trunk and tap nets carry a non-default rule of double spacing. A double
+width is not allowed by the width tables of M2 to M7. Global routing keeps clock nets that drive no register or SRAM pin, which are the trunk,
 tap and gate-input nets, on M5 to M7, and routes the leaf nets on M2 to M7 like signals.
 
 Below its tap, every clock pin is exactly two cells deep:

@@ -423,8 +423,10 @@ set clk_trunk [build_clock_tree clk [tree_setting PBCH_TREE_COLUMNS 16] [tree_se
 set ring_trunk [build_clock_tree ring_clk 1 1]
 
 # trunk routing
-# the trunk and tap nets run at double width and double spacing, which halves their resistance
-create_ndr -name clock_trunk -width *2 -spacing *2
+# the trunk and tap nets run at double spacing. a double width is not used, because the width
+# tables of M2 to M7 allow no width between the minimum and five times it: on run full-a1 the
+# first pass of detailed routing found 6,777 rect-only markers on the wide trunk wires.
+create_ndr -name clock_trunk -spacing *2
 foreach net [concat $clk_trunk $ring_trunk] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   if {[$net getNonDefaultRule] == "NULL"} {

@@ -136,3 +136,28 @@ Timed again from the stored guides (both corners, ``5_1_grt.sdc``):
 
 The setup margin of 20 ps was not reached everywhere, since repair at global route takes only the
 worst 5% of endpoints. The hold misses left are SRAM data inputs.
+
+Detailed routing
+----------------
+
+The first attempt (12 threads) ended its first pass after 64 minutes at 43.5 GB with 42,663
+violations, against 45,164 in full-p4c. The classes that the layer adjustments aimed at fell, and a
+new one appeared:
+
+.. code-block:: text
+
+   class, layer         full-p4c   full-a1, attempt 1
+   eolKeepOut M2          16,680     12,810
+   EOL M2                  3,120      1,945
+   Short M2                4,248      2,390
+   Short M3                  854        403
+   Metal Spacing M3        2,358      1,707
+   Rect Only M2 to M6          0      6,777     (M4 1,921, M5 3,886)
+   Metal Spacing M5           98        621
+
+The rect-only markers lay on the trunk and tap nets, whose rule then had double width as well as
+double spacing. The width tables of M2 to M7 allow the minimum width and then five times it and
+more, so a doubled wire breaks them, and the router cannot leave the rule's width. The attempt was
+stopped after the first pass. The rule of the global-routed database was set back to minimum width
+with double spacing (a width change only, since the guides stay valid), the tree stage now creates
+it that way, and detailed routing started again from that database.
