@@ -161,3 +161,21 @@ more, so a doubled wire breaks them, and the router cannot leave the rule's widt
 stopped after the first pass. The rule of the global-routed database was set back to minimum width
 with double spacing (a width change only, since the guides stay valid), the tree stage now creates
 it that way, and detailed routing started again from that database.
+
+The second attempt (12 threads, the narrowed rule) ended its first pass after 38 minutes at
+43.4 GB with 34,822 violations, 23% fewer than full-p4c's first pass, which took 54 minutes:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    195      0    222      0     46      0     35      0
+   EOL                  0   1938      0    211      0    104      0     19      0     13      0      9
+   Metal Spacing      201    783      0   1684      0    198      0    129      0    199      0     15
+   Recheck             20   6221      0   3480      0    785      0    192      0     64      0     20
+   Short                0   2398     55    401     16    274     36    228     10    152      0      5
+   eolKeepOut           0  12903      0    779      0    610      0    108      0     36      0     27
+
+The M2 end-of-line keep-outs are still the largest class. They sit at the cells' pin access on M2
+and do not follow the global router's M2 share, which fell by 27%, so the adjustments are not their
+cure. Memory does not follow the violations either: the first pass of both runs reached 43 to 48 GB.
+The later passes were still running when this record was written.
