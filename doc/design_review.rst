@@ -388,7 +388,8 @@ same placed database (``w16x8``, placement estimate with M5 RC):
    * - C7
      - The budget is given as the bound of a fully loaded branch for the new grid (360 ps), with
        the sizing as what brings the tree under the limit, and the 300 ps build target is stated as
-       a miss of the structure. ``w16x8`` reads 317.2 ps with a skew of 31.8 ps.
+       a miss of the structure. ``w16x8`` reads 317.2 ps with a skew of 31.8 ps with the trunk rule
+       at double width, and 337.7 ps with 31.6 ps at minimum width, as routed.
      - reworded; target missed
    * - C8
      - Not changed here; the eco stage's new-cell step is reworked separately.

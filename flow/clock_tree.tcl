@@ -200,13 +200,17 @@ proc tree_node {clock path c0 c1 r0 r1 parent_net} {
   }
 }
 
+proc tree_region {x y} {
+  set column [expr {min($::tree_columns - 1, int(($x - [$::core xMin]) * $::tree_columns / [$::core dx]))}]
+  set row [expr {min($::tree_rows - 1, int(($y - [$::core yMin]) * $::tree_rows / [$::core dy]))}]
+  return "$column,$row"
+}
+
 proc build_clock_tree {clock columns rows} {
   set ::tree_columns $columns
   set ::tree_rows $rows
   set ::region_sinks [dict create]
   set ::tap_nets [dict create]
-  set width [expr {double([$::core dx]) / $columns}]
-  set height [expr {double([$::core dy]) / $rows}]
   set port [$::block findBTerm $clock]
   if {$port == "NULL"} {
     utl::error FLW 963 "clock tree: no port $clock"
@@ -231,7 +235,7 @@ proc build_clock_tree {clock columns rows} {
       utl::error FLW 964 "clock tree: [$inst getName]/[[$iterm getMTerm] getName] on $clock is not a clock pin"
     }
     lassign [iterm_point $iterm] x y
-    set region "[expr {min($columns - 1, int(($x - [$::core xMin]) / $width))}],[expr {min($rows - 1, int(($y - [$::core yMin]) / $height))}]"
+    set region [tree_region $x $y]
     dict lappend ::region_sinks $region [list $kind $iterm $x $y]
     dict incr counts [expr {$kind eq "sram" ? "srams" : "registers"}]
   }
@@ -249,7 +253,7 @@ proc build_clock_tree {clock columns rows} {
           utl::error FLW 965 "clock tree: [$inst getName] behind [$gate getName] is not a register clock pin"
         }
         lassign [iterm_point $iterm] x y
-        set region "[expr {min($columns - 1, int(($x - [$::core xMin]) / $width))}],[expr {min($rows - 1, int(($y - [$::core yMin]) / $height))}]"
+        set region [tree_region $x $y]
         dict lappend ::region_sinks $region [list gated $iterm $x $y $gate]
         incr registers
         dict incr counts gated
@@ -295,7 +299,6 @@ proc build_clock_tree {clock columns rows} {
     set leaf_items [tree_leaves "clktree_${clock}_r${tag}" $ungated]
     set index 0
     foreach sram $srams {
-      set inst [[lindex $sram 0] getInst]
       set leaf_items [concat $leaf_items [tree_leaves "clktree_${clock}_r${tag}_m$index" [list $sram]]]
       incr index
     }

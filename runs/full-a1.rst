@@ -93,7 +93,10 @@ The clock tree check on the tree stage's database (placement estimate, clock wir
    clk: 14044 sinks (11 macro), insertion 284.8 to 317.3 ps, skew 32.5 ps, from clk
    ring_clk: 425 sinks (0 macro), insertion 109.3 to 126.4 ps, skew 17.1 ps, from ring_clk
 
-against 385.8 to 590.1 ps and a skew of 204 ps for full-p4c's stock tree on the same estimate.
+against 385.8 to 590.1 ps and a skew of 204 ps for full-p4c's stock tree on the same estimate. The
+estimate honours the trunk rule's width: with the rule narrowed to minimum width, as it was routed
+(see below), the same database reads 306.2 to 337.8 ps with a skew of 31.6 ps (``ring_clk`` 110.3 to
+127.2 ps, 16.9 ps).
 Skew meets the 60 ps build target and insertion misses the 300 ps one, as the specification's
 budget expects. The hold margin of 20 ps took 12,270 buffers, one for almost every endpoint within
 20 ps. The one left at -11 ps (``u_chest.est_next[42]``'s scan input)

@@ -54,37 +54,12 @@ if {$flavours eq {}} {
 }
 
 # slow corner libraries
-# the file list is taken from the platform's WC_NLDM_LIB_FILES_T template.
-# standard cells are read ahead of the macros, whose views are in ns, so
-# that the library and SDC time unit stays at 1 ps.
-set config [open [file join $platform config.mk]]
-set template ""
-set inside 0
-foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+WC_NLDM_LIB_FILES_T\s*=(.*)$} $line -> rest]} {
-    set inside 1
-    set line $rest
-  }
-  if {$inside} {
-    append template " [string trimright $line \\]"
-    if {![regexp {\\\s*$} $line]} {
-      break
-    }
-  }
-}
-close $config
+source [file join [file dirname [info script]] platform_libs.tcl]
+set template [platform_list $platform WC_NLDM_LIB_FILES_T]
 if {[llength $template] == 0} {
   fail "no WC_NLDM_LIB_FILES_T in $platform/config.mk"
 }
-set libs {}
-foreach tag $flavours {
-  foreach file $template {
-    lappend libs [string map [list {$(LIB_DIR)} $lib_dir PLACEHOLDER $tag] $file]
-  }
-}
-foreach master $macro_masters {
-  lappend libs [file join $lib_dir $master.lib]
-}
+set libs [platform_libs $platform $template $flavours $macro_masters]
 foreach lib $libs {
   if {![file exists $lib]} {
     fail "library $lib is missing"

@@ -20,29 +20,7 @@ proc handoff_file {name} {
 
 set handoff_platform [file join [handoff_setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 
-# a list variable of the platform's config.mk, continuation lines included
-proc handoff_platform_list {name} {
-  set config [open [file join $::handoff_platform config.mk]]
-  set value ""
-  set inside 0
-  foreach line [split [read $config] \n] {
-    if {[regexp "^export\\s+$name\\s*=(.*)\$" $line -> rest]} {
-      set inside 1
-      set line $rest
-    }
-    if {$inside} {
-      append value " [string trimright $line \\]"
-      if {![regexp {\\\s*$} $line]} {
-        break
-      }
-    }
-  }
-  close $config
-  if {[llength $value] == 0} {
-    handoff_fail "no $name in $::handoff_platform/config.mk"
-  }
-  return $value
-}
+source [file join [file dirname [info script]] platform_libs.tcl]
 
 # liberty
 # one NLDM set per corner, for the flavours in use. the SRAMs have a typical view only, which
@@ -93,7 +71,6 @@ proc handoff_read_libraries {corners} {
     handoff_fail "the block uses no ASAP7 standard cells"
   }
 
-  set lib_dir [file join $::handoff_platform lib NLDM]
   set suppressions [file join $::handoff_platform liberty_suppressions.tcl]
   if {[file exists $suppressions]} {
     source $suppressions
@@ -105,16 +82,12 @@ proc handoff_read_libraries {corners} {
     if {![dict exists $::handoff_lists $corner]} {
       handoff_fail "corner $corner is none of [dict keys $::handoff_lists]"
     }
-    set template [handoff_platform_list [dict get $::handoff_lists $corner]]
-    set libs {}
-    foreach tag $flavours {
-      foreach file $template {
-        lappend libs [string map [list {$(LIB_DIR)} $lib_dir PLACEHOLDER $tag] $file]
-      }
+    set name [dict get $::handoff_lists $corner]
+    set template [platform_list $::handoff_platform $name]
+    if {[llength $template] == 0} {
+      handoff_fail "no $name in $::handoff_platform/config.mk"
     }
-    foreach master $macros {
-      lappend libs [file join $lib_dir $master.lib]
-    }
+    set libs [platform_libs $::handoff_platform $template $flavours $macros]
     foreach lib $libs {
       if {![file exists $lib]} {
         handoff_fail "library $lib is missing"

@@ -27,8 +27,8 @@ release 1.0 has not been made.
 | size: about 140,000 cells planned at 4 PEs per path (the locked size check admits 150,000 synthesized) | 137,104 cells after synthesis | `full-a1`, `0372a3f` |
 | outline fixed at RTL freeze: die 351.000 x 175.500 um (61,600.5 um2), core 346.680 x 168.480 um | as fixed; starting utilization 45.56% | `full-a1` |
 | placed WNS within 5% of the period at SS (-62 ps or better) | +1.15 ps after setup repair (leaf loop bound 80 ps tighter) | `full-a1`, `054733a` |
-| clk insertion at most 350 ps and skew within 80 ps at SS, after routing (build targets 300 and 60 ps) | 284.8 to 317.3 ps, skew 32.5 ps on the tree stage's placement estimate; after routing not yet measured | `full-a1`, `a822b81` |
-| ring_clk, same limits | 109.3 to 126.4 ps, skew 17.1 ps (placement estimate) | `full-a1`, `a822b81` |
+| clk insertion at most 350 ps and skew within 80 ps at SS, after routing (build targets 300 and 60 ps) | 306.2 to 337.8 ps, skew 31.6 ps on the placement estimate with the trunk rule as routed (284.8 to 317.3 ps with the double width that was dropped); after routing not yet measured | `full-a1`, `a822b81` |
+| ring_clk, same limits | 110.3 to 127.2 ps, skew 16.9 ps (placement estimate, trunk rule as routed) | `full-a1`, `a822b81` |
 | setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty, after routing | -2.6 ps at one endpoint on the global-route estimate; after routing not yet measured (`signoff-eco5`: +0.59 ps) | `full-a1`, `a822b81` |
 | leaf-loop stages keep 80 ps of setup slack at SS in the routed base | not yet measured (the routed `eco5` read 4.7, 1.8 and 280.5 ps for candidate update, penalty sum and compare, without the tighter bound) | `eco5`, `101ac97` |
 | hold at every corner | -14.2 ps at SRAM data inputs on the global-route estimate (`signoff-eco5`: -0.09 ps) | `full-a1`, `a822b81` |
@@ -64,8 +64,8 @@ Open:
 
 - The closure run `full-a1`: detailed route, eco stage, GDS, the complete sign-off run with
   `--record`, and the own checks. `signoff/pending` still lists the misses of `signoff-eco5`.
-- The clock tree's insertion and skew after routing. The structure reaches about 317 ps on the
-  placement estimate, so the 300 ps build target is missed by design (specification, "Insertion
+- The clock tree's insertion and skew after routing. The structure reaches about 338 ps on the
+  placement estimate, 12 ps under the limit, so the 300 ps build target is missed by design (specification, "Insertion
   budget"); the 350 ps limit is still to be confirmed with extracted parasitics.
 - The post-route eco stage for new cells routed on the changed nets alone: a method is being
   built and is not part of the flow yet.
