@@ -3,7 +3,8 @@
 # already the slowest flavour, buffers where a pin's slew runs within the margin of the Liberty
 # limit, and a clock buffer ahead of a clock pin that its leaf buffer drives from far away. the
 # cells that stand are held in place while the new ones are legalized, only the nets whose pins
-# changed lose their wires, and the router routes them again on the existing routing.
+# changed lose their wires, and flow/eco_route.tcl routes those nets alone and keeps every other
+# wire.
 # the parasitics read by flow/eco.tcl time every net that is not touched; rsz estimates the new
 # and changed nets from their placement.
 
@@ -15,7 +16,9 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # pins of every net before the changes, to find afterwards the nets that must be routed again
 proc eco_net_pins {block} {
@@ -141,8 +144,7 @@ foreach inst [$block getInsts] {
 utl::report "eco: $added new cells, $changed nets to route again"
 
 global_route -end_incremental
-# the routing layers are those set above by set_routing_layers
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+source [file join [file dirname [info script]] eco_route.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
 
 # supply via stacks within the layout rules (flow/pdn_vias.tcl)
