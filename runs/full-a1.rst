@@ -181,4 +181,15 @@ The second attempt (12 threads, the narrowed rule) ended its first pass after 38
 The M2 end-of-line keep-outs are still the largest class. They sit at the cells' pin access on M2
 and do not follow the global router's M2 share, which fell by 27%, so the adjustments are not their
 cure. Memory does not follow the violations either: the first pass of both runs reached 43 to 48 GB.
-The later passes were still running when this record was written.
+The later passes:
+
+.. code-block:: text
+
+   pass          0        1        2      3     4    5
+   full-p4c   45,164    6,690    4,602    145    2    0     (54, 60, 28 and 12 minutes for passes 0 to 3)
+   full-a1    34,822    4,463    2,644     97    7    7     (38, 59, 23 and 8 minutes for passes 0 to 3)
+
+After pass 4, seven markers stayed (metal spacing and shorts on M3 and M6), and the router was
+still working through its later passes, up to the 64th, when this record was written. Peak memory
+was 47.5 GB, the machine's whole memory, with up to 10 GB in swap. Total wire length 1,026,314 um
+and 1,527,060 vias, against 1,113,336 um and 1,661,640 in full-p4c.
