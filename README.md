@@ -76,8 +76,9 @@ Open:
 - Three mutants survive the draws of the current RTL (92 and 102 of `control`, and 110, which the
   earlier runs set aside); none is shown to change an output, and no test catches them.
 - Detailed routing: the first pass of `full-a1` found 34,822 violations in 38 minutes (full-p4c:
-  45,164 in 54), but still peaked at 43 GB, and its M2 end-of-line keep-outs (12,903) are not cured
-  by the global router's layer shares (`runs/full-a1.rst`).
+  45,164 in 54) and its fourth 7, where they stayed while later passes ran; it still peaked at
+  47.5 GB, and its M2 end-of-line keep-outs (12,903 in the first pass) are not cured by the global
+  router's layer shares (`runs/full-a1.rst`).
 
 ## Building and testing
 
