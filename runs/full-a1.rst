@@ -193,3 +193,62 @@ After pass 4, seven markers stayed (metal spacing and shorts on M3 and M6), and 
 still working through its later passes, up to the 64th, when this record was written. Peak memory
 was 47.5 GB, the machine's whole memory, with up to 10 GB in swap. Total wire length 1,026,314 um
 and 1,527,060 vias, against 1,113,336 um and 1,661,640 in full-p4c.
+
+The router ended with no violation after 2 h 28 min in all (peak 48.6 GB by ``/usr/bin/time``).
+
+Eco stage and extracted timing
+------------------------------
+
+The eco stage (5 min 31 s, 3.5 GB) extracted the routed database and read it at both corners:
+
+.. code-block:: text
+
+   eco: before   worst slack max 3.07    worst slack min 11.03   tns max 0.00
+   eco: slew round 0, 22 pins over 300 ps, 12 drivers, 12 faster
+   eco: slew round 1, 6 pins over 300 ps, 6 drivers, 0 faster
+   eco: 6 pins over their slew limit after the eco        (the stage's own bar of 300 ps)
+   eco: after    worst slack max 5.83    worst slack min 11.03   tns max 0.00
+   pdn_vias: 6240 supply vias shortened to 7 rows
+   pdn_vias: 2080 M6 bars at the stacks cut to 522 nm
+
+Hold, which read -14.2 ps on the global-route estimate, reads +11.0 ps once extracted, so the 20 ps
+margin left about 11 ps. Setup closed at +5.8 ps rather than at the 20 ps margin.
+
+The clock tree check on the eco stage's database with its extracted parasitics (SS):
+
+.. code-block:: text
+
+   clk: 14044 sinks (11 macro), insertion 202.0 to 228.7 ps, skew 26.7 ps, from clk
+   ring_clk: 425 sinks (0 macro), insertion 91.5 to 103.2 ps, skew 11.7 ps, from ring_clk
+
+Both clocks meet the build targets of 300 and 60 ps as well as the limits: the placement estimate
+on M5 RC (337.8 ps) was far above the routed tree, whose trunk lies on M5 to M7. Clock slew at TT
+was not measured here.
+
+Leaf loop and macro reads (``scripts/closure_slack.tcl`` on the same database and parasitics, SS,
+``func``):
+
+.. code-block:: text
+
+   worst setup slack of the design 5.8 ps
+   stage              endpoints  slack ps  endpoint / startpoint
+   candidate update         288     154.6  u_dec.metric[0][23] from u_dec.g_pointer[1].pointer[4]
+   penalty sum               88     140.4  u_dec.penalty[0][20] from u_dec.landing_b[57]
+   pruning compare          120     297.8  u_dec.u_sort.beats_q[93] from u_dec.cand_metric[60]
+
+   macro                    endpoints  slack as timed  with the read x 1.387 (SS/TT of the cells)
+   u_dec.u_llr_a.u_macro          256     579.3         516.7      (crossbar, to u_dec.landing_a)
+   u_dec.u_llr_b.u_macro          256     705.5         642.9      (crossbar, to u_dec.landing_b)
+   u_dec.u_psum.u_macro          1024     627.5         565.0
+   u_llr0.u_macro                  64     735.7         673.2
+   u_llr1.u_macro                  64     880.1         817.6
+   u_tone_b0_data0.u_macro         64     677.8         615.2
+   u_tone_b0_data1.u_macro         64     750.4         687.8
+   u_tone_b0_dmrs.u_macro          64     771.8         709.3
+   u_tone_b1_data0.u_macro         64     676.2         613.7
+   u_tone_b1_data1.u_macro         64     763.8         701.3
+   u_tone_b1_dmrs.u_macro          64     878.1         815.5
+
+Every leaf-loop stage keeps more than its 80 ps. The macro-read slacks rest on the typical-only SRAM
+views and are estimates. These figures are the flow's own extraction, not sign-off's: fill, the
+final report, the GDS, the sign-off run and the own checks on this database were not run yet.
