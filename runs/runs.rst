@@ -144,12 +144,12 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
    * - full-a1
      - ``0372a3f``
      - 4
-     - detailed route at its sixth pass, 7 violations left (designed clock trees, frozen outline, 20 ps repair margins)
+     - eco stage after detailed route (designed clock trees, frozen outline, 20 ps repair margins); flow's extraction
      - 137,104 (synthesis)
-     - -2.6 (global-route estimate)
-     - -0.003
-     - -14.2
+     - +5.8
      - 0
-     - 7 (router, pass 5)
+     - +11.0
+     - 0
+     - 0 (router)
      -
      - ``full-a1.rst``

@@ -13,9 +13,10 @@ register ring with its own clock. The block is SystemVerilog, implemented flat o
 
 **Status: not signed off.** Revision A's RTL changed after the first full pass: the write-back arms
 and table copy that no input selects were removed (`0372a3f`, `runs/rtl-removals.rst`). Its
-closure run `full-a1` (flow of `a822b81`) has a designed clock tree and has passed global route
-with no overflow; its detailed route was running when this README was written, so this revision
-has no routed database, GDS or sign-off run yet. The last complete sign-off run, `signoff-eco5`,
+closure run `full-a1` (flow of `a822b81`) has a designed clock tree and is routed with no
+router violation and through its eco stage (detailed routing with the flow of `c6990c6`); its
+fill, final report, GDS, sign-off run and own checks have not run yet, so this revision has no GDS
+or sign-off run, and the figures of `full-a1` below are the flow's own extraction. The last complete sign-off run, `signoff-eco5`,
 was made on the RTL before the removals (`101ac97`); its verdict was FAIL on one hold endpoint
 (-0.09 ps), with slew and clock slew open, and its figures below are marked with that run. The two
 late changes exist as patches with passing benches, but revisions B and C have no layout yet, and
@@ -27,14 +28,14 @@ release 1.0 has not been made.
 | size: about 140,000 cells planned at 4 PEs per path (the locked size check admits 150,000 synthesized) | 137,104 cells after synthesis | `full-a1`, `0372a3f` |
 | outline fixed at RTL freeze: die 351.000 x 175.500 um (61,600.5 um2), core 346.680 x 168.480 um | as fixed; starting utilization 45.56% | `full-a1` |
 | placed WNS within 5% of the period at SS (-62 ps or better) | +1.15 ps after setup repair (leaf loop bound 80 ps tighter) | `full-a1`, `054733a` |
-| clk insertion at most 350 ps and skew within 80 ps at SS, after routing (build targets 300 and 60 ps) | 306.2 to 337.8 ps, skew 31.6 ps on the placement estimate with the trunk rule as routed (284.8 to 317.3 ps with the double width that was dropped); after routing not yet measured | `full-a1`, `a822b81` |
-| ring_clk, same limits | 110.3 to 127.2 ps, skew 16.9 ps (placement estimate, trunk rule as routed) | `full-a1`, `a822b81` |
-| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty, after routing | -2.6 ps at one endpoint on the global-route estimate; after routing not yet measured (`signoff-eco5`: +0.59 ps) | `full-a1`, `a822b81` |
-| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | not yet measured (the routed `eco5` read 4.7, 1.8 and 280.5 ps for candidate update, penalty sum and compare, without the tighter bound) | `eco5`, `101ac97` |
-| hold at every corner | -14.2 ps at SRAM data inputs on the global-route estimate (`signoff-eco5`: -0.09 ps) | `full-a1`, `a822b81` |
-| slew at most 320 ps | no violator on the global-route estimate (`signoff-eco5`: 13 pins over at SS) | `full-a1`, `a822b81` |
+| clk insertion at most 350 ps and skew within 80 ps at SS, after routing (build targets 300 and 60 ps) | 202.0 to 228.7 ps, skew 26.7 ps, routed and extracted (own check; the placement estimate on M5 RC read 306.2 to 337.8 ps) | `full-a1`, `c6990c6` |
+| ring_clk, same limits | 91.5 to 103.2 ps, skew 11.7 ps, routed and extracted | `full-a1`, `c6990c6` |
+| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty, after routing | +5.8 ps after the eco stage, flow's extraction (-2.6 ps on the global-route estimate); not yet from sign-off (`signoff-eco5`: +0.59 ps) | `full-a1`, `c6990c6` |
+| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 154.6 ps, penalty sum 140.4 ps, pruning compare 297.8 ps (flow's extraction; `eco5` read 4.7, 1.8 and 280.5 ps without the tighter bound) | `full-a1`, `c6990c6` |
+| hold at every corner | +11.0 ps, both corners, flow's extraction (-14.2 ps on the global-route estimate); not yet from sign-off (`signoff-eco5`: -0.09 ps) | `full-a1`, `c6990c6` |
+| slew at most 320 ps | 6 pins over the eco stage's own bar of 300 ps after its swaps, not yet judged against 320 ps by sign-off (`signoff-eco5`: 13 pins over at SS) | `full-a1`, `c6990c6` |
 | clock slew at most 60 ps at TT | at most 44 ps at SS at any clk pin on the tree-only estimate of full-p4c's placement (`signoff-eco5`: 90 ps at one pin) | `w16x8` tree-only, `728870f` |
-| routing on M2 to M7, M8 and M9 power only | no global-route overflow (M2 49.2%, M3 40.3% of the adjusted capacity) | `full-a1`, `a822b81` |
+| routing on M2 to M7, M8 and M9 power only | no global-route overflow (M2 49.2%, M3 40.3% of the adjusted capacity); detailed route 0 violations after 2 h 28 min, 48.6 GB peak | `full-a1`, `c6990c6` |
 | layout rules, layout against netlist, drop, gate-level bench, coverage, mutants | pass in `signoff-eco5` on the earlier RTL; coverage 1,760 of 1,760 lines and 653 of 653 branches and mutants 30 of 30 and 17 of 20 on the current RTL | `signoff-eco5`; `0372a3f` |
 | final utilization (at most 70%) and SLVT share (at most 32%), own checks | 42.05% and 8.52% on the earlier RTL | `eco5` |
 | CI at most 45 minutes | 2,100 s, 13 steps (CI of `7921b59`); with the six steps added since, 3,721 s on a loaded machine (CI of `4979a84`) | CI of `7921b59` and `4979a84` |
@@ -62,13 +63,16 @@ whose reasons and checks are recorded in `runs/rtl-removals.rst`.
 
 Open:
 
-- The closure run `full-a1`: detailed route, eco stage, GDS, the complete sign-off run with
-  `--record`, and the own checks. `signoff/pending` still lists the misses of `signoff-eco5`.
-- The clock tree's insertion and skew after routing. The structure reaches about 338 ps on the
-  placement estimate, 12 ps under the limit, so the 300 ps build target is missed by design (specification, "Insertion
-  budget"); the 350 ps limit is still to be confirmed with extracted parasitics.
-- The post-route eco stage for new cells routed on the changed nets alone: a method is being
-  built and is not part of the flow yet.
+- The closure run `full-a1`: fill, final report, GDS, the complete sign-off run with `--record`,
+  and the own checks. `signoff/pending` still lists the misses of `signoff-eco5`. Clock slew at
+  TT, the six slew pins and sign-off's own extraction are to be judged there.
+- The specification's insertion budget and the tree's placement estimate on M5 RC put the tree at
+  330 to 360 ps, while the routed tree reads 229 ps; the budget is to be redone with the routed
+  layers.
+- The post-route eco stage for new cells: `flow/eco_route.tcl` routes the new cells' nets alone in
+  windows of the routed database and leaves every other net as it was (40 buffers on `eco5`'s
+  database: 86 nets, 34 minutes, 10.4 GB; `runs/eco-route.rst`). It is used by
+  `flow/eco_cells.tcl`, which is not part of the default flow, and has not run on `full-a1`.
 - Revisions B and C: the ECOs on A's signed-off database, their sign-off runs, hand-off views and
   release 1.0. Late change 1 as specified makes a list whose metrics all reach full scale collapse
   to the all-zero word, which passes the CRC (described in the revision B section that its patch
@@ -76,8 +80,8 @@ Open:
 - Three mutants survive the draws of the current RTL (92 and 102 of `control`, and 110, which the
   earlier runs set aside); none is shown to change an output, and no test catches them.
 - Detailed routing: the first pass of `full-a1` found 34,822 violations in 38 minutes (full-p4c:
-  45,164 in 54) and its fourth 7, where they stayed while later passes ran; it still peaked at
-  47.5 GB, and its M2 end-of-line keep-outs (12,903 in the first pass) are not cured by the global
+  45,164 in 54) and ended clean after 2 h 28 min (full-p4c: 2 h 50 min), but it still
+  peaked at 48.6 GB, and its M2 end-of-line keep-outs (12,903 in the first pass) are not cured by the global
   router's layer shares (`runs/full-a1.rst`).
 
 ## Building and testing
