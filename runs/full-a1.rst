@@ -252,3 +252,11 @@ Leaf loop and macro reads (``scripts/closure_slack.tcl`` on the same database an
 Every leaf-loop stage keeps more than its 80 ps. The macro-read slacks rest on the typical-only SRAM
 views and are estimates. These figures are the flow's own extraction, not sign-off's: fill, the
 final report, the GDS, the sign-off run and the own checks on this database were not run yet.
+
+Fill, final report and GDS
+--------------------------
+
+``make finish`` took about 20 minutes and wrote ``6_final.gds``. The wire patch found no database
+shape missing from the merged GDS (``gds_wire_patch: 0 regions added``). The flow's own drop
+analysis, at its default feed points rather than the bumps, read 11.0% on VDD. The sign-off run
+and the own checks on this GDS were not started.

@@ -14,9 +14,9 @@ register ring with its own clock. The block is SystemVerilog, implemented flat o
 **Status: not signed off.** Revision A's RTL changed after the first full pass: the write-back arms
 and table copy that no input selects were removed (`0372a3f`, `runs/rtl-removals.rst`). Its
 closure run `full-a1` (flow of `a822b81`) has a designed clock tree and is routed with no
-router violation and through its eco stage (detailed routing with the flow of `c6990c6`); its
-fill, final report, GDS, sign-off run and own checks have not run yet, so this revision has no GDS
-or sign-off run, and the figures of `full-a1` below are the flow's own extraction. The last complete sign-off run, `signoff-eco5`,
+router violation and through its eco stage (detailed routing with the flow of `c6990c6`);  its
+fill, final report and GDS are made (`build/a1`, not committed), but its sign-off run and own
+checks have not run yet, so the figures of `full-a1` below are the flow's own extraction. The last complete sign-off run, `signoff-eco5`,
 was made on the RTL before the removals (`101ac97`); its verdict was FAIL on one hold endpoint
 (-0.09 ps), with slew and clock slew open, and its figures below are marked with that run. The two
 late changes exist as patches with passing benches, but revisions B and C have no layout yet, and
@@ -63,8 +63,8 @@ whose reasons and checks are recorded in `runs/rtl-removals.rst`.
 
 Open:
 
-- The closure run `full-a1`: fill, final report, GDS, the complete sign-off run with `--record`,
-  and the own checks. `signoff/pending` still lists the misses of `signoff-eco5`. Clock slew at
+- The closure run `full-a1`: the complete sign-off run with `--record` on its GDS, and the own
+  checks. `signoff/pending` still lists the misses of `signoff-eco5`. Clock slew at
   TT, the six slew pins and sign-off's own extraction are to be judged there.
 - The specification's insertion budget and the tree's placement estimate on M5 RC put the tree at
   330 to 360 ps, while the routed tree reads 229 ps; the budget is to be redone with the routed
