@@ -36,7 +36,7 @@ close $handle
 write_db [file join $eco_route_dir before.odb]
 
 # routing sessions, one thread each. a session takes 0.5 to 3.5 GB, so their number is held to
-# 4 unless ECO_ROUTE_THREADS says otherwise (run eco-route: 10.4 GB at 4).
+# 4 unless ECO_ROUTE_THREADS says otherwise (run eco-route: 11.9 GB at 4).
 set eco_route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : min(4, $::env(NUM_CORES))}]
 set eco_route_margin [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 6}]
 set eco_route_iters [expr {[info exists ::env(ECO_ROUTE_ITERS)] ? $::env(ECO_ROUTE_ITERS) : 10}]

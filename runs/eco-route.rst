@@ -63,9 +63,9 @@ the 80 nets whose pins changed and routes them globally (``global_route -start_i
 Run eco-route
 -------------
 
-The eco route on the test case, 4 sessions of one thread at a time, with the flow session's
-commands of ``scripts/eco_route_run.tcl`` (database in, ``flow/eco_route.tcl``,
-``check_antennas``, database out):
+The eco route on the test case with the committed scripts, 4 sessions of one thread at a time.
+``scripts/eco_route_run.tcl`` stands in for the flow session: it reads the database, sources
+``flow/eco_route.tcl``, runs ``check_antennas`` and writes the result.
 
 .. code-block:: text
 
@@ -75,16 +75,15 @@ commands of ``scripts/eco_route_run.tcl`` (database in, ``flow/eco_route.tcl``,
 
 .. code-block:: text
 
-   eco_route: 80 nets to route, 41 new cells, 0 kept nets on their pins routed again (76 s)
-   eco_route: round 1: 80 nets in 31 windows, the largest 1874 um2 (80 s)
-   eco_route: round 1: 14 markers in 6 windows, 6 kept nets in them (1456 s)
-   eco_route: round 2: 28 nets in 6 windows, the largest 1583 um2 (1516 s)
-   eco_route: round 2: 0 markers in 0 windows, 0 kept nets in them (2054 s)
-   eco_route: 86 nets routed (6 of them kept nets routed again), 31 windows, no marker (2054 s)
-
-The first write-back of this run stopped on the replay of a point with an extension (Tcl's
-``addPoint x y ext 0`` finds no overload). With that corrected, the write-back, comparison and
-antenna check were run again on the same routed wires with the committed ``flow/eco_route.tcl``.
+   eco_route: 80 nets to route, 41 new cells, 0 kept nets on their pins routed again (54 s)
+   eco_route: round 1: 80 nets in 31 windows, the largest 1874 um2 (57 s)
+   eco_route: round 1: 14 markers in 6 windows, 6 kept nets in them (1210 s)
+   eco_route: round 2: 28 nets in 6 windows, the largest 1583 um2 (1271 s)
+   eco_route: round 2: 0 markers in 0 windows, 0 kept nets in them (1809 s)
+   eco_route: 86 nets routed (6 of them kept nets routed again), 31 windows, no marker (1809 s)
+   eco_route_compare: 157479 nets compared, 0 changed; 86 of 86 routed nets have wires
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
 
 .. list-table::
    :header-rows: 1
@@ -95,19 +94,25 @@ antenna check were run again on the same routed wires with the committed ``flow/
      - 86: the 80 changed nets and 6 kept nets (below)
    * - windows
      - 31 in round 1 (13,179 um2, 21% of the die, the largest 1,874 um2), 6 in round 2 (5,141 um2)
-   * - window sessions, round 1
-     - 16 to 966 s each, median 59 s; 491 to 3,168 cells and 6,009 to 49,092 special shapes
+   * - window sessions
+     - round 1: 16 to 728 s each, median 48 s, 3,686 s in all; round 2: 36 to 535 s; 491 to 3,168
+       cells and 6,009 to 49,092 special shapes a window
    * - routing time
-     - 34 min (plan 76 s, round 1 23 min, round 2 10 min), load average 16 to 24 on 15 cores
+     - 30 min 9 s (plan 54 s, round 1 19 min, round 2 10 min), load average 5 to 7 on 15 cores
+   * - whole run
+     - 37 min 53 s, with the write-back, the comparison (two databases written and read) and the
+       antenna check
    * - peak memory
-     - 10.4 GB, the sum over every session of the run sampled every 2 s; the largest session
+     - 11.9 GB, the sum over every process of the run sampled every 2 s; the largest window session
        measured alone (window 17 of round 1) 3.45 GB
-   * - write-back, comparison and antenna check
-     - 6 min 54 s, 0.93 GB
    * - router markers left
      - 0 (``5_3_eco_drc.rpt`` is empty)
    * - antennas
-     - ``Found 0 net violations``, ``Found 0 pin violations``
+     - 0 net and 0 pin violations
+
+An earlier run of the same scripts, before a fix to the write-back, routed exactly the same wires
+(the wire files are byte for byte equal); the layout rule check and the decoding below were run
+on its result.
 
 The 6 kept nets routed again are ``_011464_``, ``_028733_``, ``net23644``, ``net29180``,
 ``net31098`` and the clock leaf net ``clknet_3_4__leaf_u_rr.u_array.g_group[27].group_clk``. In
@@ -135,15 +140,16 @@ What was compared
    * - layout rules with the router's own checker (``scripts/eco_route_drc.tcl``,
        ``drt::check_drc``) in the 31 windows, before the eco and after it
      - 409 markers before, 394 after; none new, 15 gone (on the scan enable nets ``net31131``
-       and ``net31143``, which were routed again)
+       and ``net31143``, which the eco split and routed again)
    * - ``tests/cases/eco_route/selftest.sh`` (small databases of four buffers)
      - 6 of 6: passes the database where only the routed net gained a wire, fails a moved via
        stack, an added patch, an unrouted net, a changed supply rail and a routed net that
        differs from its session's copy
 
-The 409 markers before the eco are same-net spacing and end-of-line markers on M2 and M3 that
-``drt::check_drc`` reports on the database whose router ended with no violation and which passed
-the sign-off routing check; they were not looked into. The checker's memory grows with every box
+Of the 409 markers before the eco, 369 name one net only (end-of-line keep-out, spacing and
+minimum width, mostly on M2 and M3) and 40 two nets (mostly corner spacing). ``drt::check_drc`` reports them
+on the database whose router ended with no violation and which passed the sign-off routing
+check; they were not looked into. The checker's memory grows with every box
 (8.2 GB for 5 boxes), so it ran 5 boxes a session.
 
 What was tried and failed
@@ -179,18 +185,20 @@ What was tried and failed
    * - each blocked window routed on to 64 passes
      - three windows held 1 to 5 markers for 10 to 20 passes at up to 90 s each; the blocking kept
        nets are now routed again in a further round instead
+   * - write-back with ``addPoint x y ext 0`` for a point with an extension
+     - Tcl finds no overload with the property argument; ``addPoint x y ext`` takes the extension
 
 Open
 ----
 
-- The time, 34 minutes for 40 cells on a loaded machine, comes from the first pass over each
+- The time, 30 minutes of routing for 40 cells, comes from the first pass over each
   window and the passes around stubborn markers. A smaller margin would shrink the windows; it
   was not tried, and a route that reaches the edge of its region stops the stage.
 - 6 kept nets were routed again. Legalizing the new cells where no M2 wire covers their pins
   would keep them; it was not done.
-- A second run of ``scripts/eco_route_run.tcl`` with the committed scripts was stopped twice
-  by the kernel (signal 9 to two window sessions, 7.3 GB in all) while another run on the
-  machine held 48 GB; it has not been repeated.
+- The sessions need memory beyond the flow's own: while another run held 48 GB, the kernel
+  stopped two window sessions of an attempt (signal 9, 7.3 GB in all); a session that ends on a
+  signal is started once more, and a second one stops the stage.
 - ``flow/eco_cells.tcl`` now sources the eco route, but the whole stage (``PBCH_ECO_NEW_CELLS =
   1``) has not been run, since it needs the eco's extraction and timing of ``eco5``. No routed
   net of the case had a non-default rule or a via made by the router; both are written back but
