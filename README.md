@@ -69,9 +69,10 @@ Open:
 - The specification's insertion budget and the tree's placement estimate on M5 RC put the tree at
   330 to 360 ps, while the routed tree reads 229 ps; the budget is to be redone with the routed
   layers.
-- The post-route eco stage for new cells: `flow/eco_route.tcl` routes the new cells' nets alone in
-  windows of the routed database and leaves every other net as it was (40 buffers on `eco5`'s
-  database: 86 nets, 34 minutes, 10.4 GB; `runs/eco-route.rst`). It is used by
+- The post-route eco stage for new cells: `flow/eco_route.tcl` routes the new cells' nets in
+  windows of the routed database (40 buffers on `eco5`'s database: 86 nets with no router
+  violation in 30 minutes at 11.9 GB; 6 nets that the ECO did not change had to be rerouted around
+  new pins, and the other 157,479 are unchanged; `runs/eco-route.rst`). It is used by
   `flow/eco_cells.tcl`, which is not part of the default flow, and has not run on `full-a1`.
 - Revisions B and C: the ECOs on A's signed-off database, their sign-off runs, hand-off views and
   release 1.0. Late change 1 as specified makes a list whose metrics all reach full scale collapse
