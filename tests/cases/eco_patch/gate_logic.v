@@ -1,0 +1,25 @@
+module pbch_top (clk, a, b, en, scan_en, scan_in, scan_out, y);
+  input clk;
+  input [1:0] a;
+  input b;
+  input en;
+  input scan_en;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  output y;
+  wire clk_tap, gclk, gclk_leaf, d0, d1, q0n, q1n, b_buf, na, nb, y_int;
+  BUFx4_ASAP7_75t_SL clktree_tap (.A(clk), .Y(clk_tap));
+  ICGx4_ASAP7_75t_SL \u_gate.u_icg  (.CLK(clk_tap), .ENA(en), .GCLK(gclk), .SE(scan_en));
+  BUFx2_ASAP7_75t_SL clktree_leaf (.A(gclk), .Y(gclk_leaf));
+  XNOR2x2_ASAP7_75t_R _1_ (.A(a[1]), .B(na), .Y(d0));
+  INVx1_ASAP7_75t_R eco_0 (.A(a[0]), .Y(na));
+  BUFx2_ASAP7_75t_R rebuffer_1 (.A(b), .Y(b_buf));
+  NOR2x2_ASAP7_75t_SL _2_ (.A(b_buf), .B(q0n), .Y(d1));
+  SDFHx1_ASAP7_75t_L \r0$_DFFE_PP_  (.CLK(gclk_leaf), .D(d0), .QN(q0n), .SE(scan_en), .SI(scan_in[0]));
+  SDFHx1_ASAP7_75t_L \r1$_DFF_P_  (.CLK(clk_tap), .D(d1), .QN(q1n), .SE(scan_en), .SI(q0n));
+  INVx2_ASAP7_75t_R _3_ (.A(q1n), .Y(y_int));
+  BUFx2_ASAP7_75t_R output_1 (.A(y_int), .Y(y));
+  BUFx2_ASAP7_75t_R scan_out_buffer_0 (.A(q1n), .Y(scan_out[0]));
+  TAPCELL_ASAP7_75t_R PHY_TAP_0 ();
+  FILLERxp5_ASAP7_75t_R FILLER_0 ();
+endmodule
