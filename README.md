@@ -74,7 +74,12 @@ Open:
   violation in 30 minutes at 11.9 GB; 6 nets that the ECO did not change had to be rerouted around
   new pins, and the other 157,479 are unchanged; `runs/eco-route.rst`). It is used by
   `flow/eco_cells.tcl`, which is not part of the default flow, and has not run on `full-a1`.
-- Revisions B and C: the ECOs on A's signed-off database, their sign-off runs, hand-off views and
+- Revisions B and C: `scripts/eco_patch.tcl` turns A's routed database into each revision's netlist
+  and proves it equal to that revision's synthesized netlist. On full-a1's detailed-routed database,
+  C adds 11 cells (3 flops on existing gate leaves and chains) and removes 1, and B adds 436
+  (one gate for each of 288 changed metric bits and shared saturation signals) and removes 76, which
+  misses the goal of at most 300 cells. Neither patched database is routed or timed. Still open:
+  the ECOs on A's signed-off database, their sign-off runs, hand-off views and
   release 1.0. Late change 1 as specified makes a list whose metrics all reach full scale collapse
   to the all-zero word, which passes the CRC (described in the revision B section that its patch
   adds to the specification); this needs a decision before the change is approved.
