@@ -83,8 +83,10 @@ proc tree_cell {master name x y} {
   return $inst
 }
 
+# a net takes its driver's name with _net added: Verilog gives cells and nets one name space, so
+# a net that bore its driver's name would make the written netlist unreadable
 proc tree_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block "${name}_net"]
   if {$net == "NULL"} {
     utl::error FLW 962 "clock tree: cannot create net $name"
   }

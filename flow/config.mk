@@ -93,6 +93,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
 
 # eco on the routed database, ahead of the filler cells (make eco reruns it alone)
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/eco.tcl
+# the eco stage's new cells (flow/eco_cells.tcl): slew buffers, clock buffers ahead of far clock
+# pins and hold buffers, routed on their nets alone (flow/eco_route.tcl)
+export PBCH_ECO_NEW_CELLS ?= 1
+export PBCH_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/power_rc.tcl

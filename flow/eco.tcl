@@ -3,6 +3,26 @@
 # flavours of a cell share footprint and pins, so every wire stands and no cell moves: setup paths
 # take faster cells, hold paths slower ones where the setup slack through the cell allows it.
 set db [ord::get_db]
+
+# Verilog gives cells and nets one name space: a net that bears a cell's name (the clock trees of
+# runs before the tree builder named its nets apart) would make the written netlist unreadable,
+# so it takes _net after its name
+set eco_block [$db getChip]
+set eco_block [$eco_block getBlock]
+set eco_renamed 0
+foreach net [$eco_block getNets] {
+  set name [$net getName]
+  if {[$eco_block findInst $name] != "NULL"} {
+    set new_name "${name}_net"
+    while {[$eco_block findNet $new_name] != "NULL" || [$eco_block findInst $new_name] != "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr eco_renamed
+  }
+}
+utl::report "eco: $eco_renamed nets renamed apart from the cells of the same name"
+
 set_propagated_clock [all_clocks]
 # extraction runs in a session of its own: extract_parasitics drops the router's patches from the
 # database it works on, and this stage writes that database on. it reads a copy as routed.

@@ -32,6 +32,18 @@ if {$block eq "NULL"} {
   fail "$odb_file holds no block"
 }
 
+# a net that bears a cell's name cannot be told apart from it in the written netlist and
+# parasitics: read_spef then takes the net's nodes for the cell's pins and leaves its wires out
+set clashes {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] != "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes] > 0} {
+  fail "[llength $clashes] nets share their name with a cell, so parasitics cannot be read for them: [lrange $clashes 0 4]"
+}
+
 # flavours and macros in use
 set flavours {}
 set macro_masters {}

@@ -88,6 +88,11 @@ grep -A1 "^  latest" "$work/clock_delayed.log" | grep -q "u_ram/clk" ||
   { echo "FAIL  the delayed macro clock pin is not the latest sink"; failed=$((failed + 1)); }
 run check_clock_tree clock_unknown CHECK_ODB="$results/4_cts.odb" CHECK_SDC="$results/4_cts.sdc" CHECK_CLOCKS="clk core_clock"
 expect fail "clock missing from the SDC" clock_unknown $? "core_clock is not defined"
+SOURCE_ODB="$results/6_final.odb" BROKEN_ODB="$work/name_clash.odb" \
+  openroad -exit -no_splash -threads "$threads" "$cases/name_clash.tcl" > "$work/name_clash_make.log" 2>&1
+run check_clock_tree clock_name_clash CHECK_ODB="$work/name_clash.odb" CHECK_SDC="$results/6_final.sdc" \
+  CHECK_SPEF="$results/6_final.spef"
+expect fail "a clock net named as its driving cell" clock_name_clash $? "share their name with a cell"
 
 echo "own-checks selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
