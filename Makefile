@@ -1,6 +1,6 @@
 # tideway-pbch: every result is rebuilt from this file and the committed sources
 
-.PHONY: all ci model cases check-cases unit unit-back unit-front unit-dec unit-top bench mutants early signoff
+.PHONY: all ci model cases check-cases unit unit-back unit-front unit-dec unit-top bench mutants early signoff signoff-a release
 
 all: place
 
@@ -47,22 +47,41 @@ mutants:
 early: global-place
 	signoff run signoff/pbch.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-# the whole sign-off: the flow to GDS from a clean checkout, the command in both modes at every
-# corner, then the project's own scripts; build/signoff_full/report.json holds the verdict
-signoff: finish
-	signoff run signoff/pbch.toml -D results=$(FLOW_RESULTS) -j 8 --record --out build/signoff_full; \
+# the whole sign-off from a clean checkout: revision A's flow to GDS, the command in both modes
+# at every corner and the project's own scripts (build/signoff_full/report.json holds A's
+# verdict), then revisions B and C: each one's synthesis, its eco on A's final database, its
+# sign-off run and own checks (eco/eco.mk; verdicts in build/rev_b/signoff and build/rev_c/signoff)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-a || status=1; \
+	for rev in b c; do \
+	  $(MAKE) --no-print-directory synth-rev-$$rev layout-rev-$$rev signoff-rev-$$rev || status=1; \
+	done; \
+	exit $$status
+
+signoff-a: finish
+	signoff run signoff/pbch.toml -D results=$(FLOW_RESULTS) -j $(SIGNOFF_JOBS) --record --out build/signoff_full; \
 	  status=$$?; scripts/own_checks.sh $(FLOW_RESULTS) build/own_checks_run || status=1; exit $$status
+
+# the release bars on each revision's built results, once nothing is pending
+release:
+	status=0; \
+	signoff run signoff/pbch.toml -D results=$(FLOW_RESULTS) -j $(SIGNOFF_JOBS) --release \
+	  --out build/release_a || status=1; \
+	$(MAKE) --no-print-directory release-rev-b release-rev-c || status=1; \
+	exit $$status
 
 # flow
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+SIGNOFF_JOBS ?= 8
 FLOW_CONFIG ?= flow/config.mk
 FLOW_BUILD ?= build/pbch
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pbch/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_BUILD)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place global-place cts cts-tree route eco finish gds-patch gds-patch-selftest power-sources check-utilization-start check-utilization check-slvt check-clock-tree own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-selftest own-checks place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
+.PHONY: synth floorplan place global-place cts cts-tree route eco finish gds-patch gds-patch-selftest power-sources check-utilization-start check-utilization check-slvt check-clock-tree clock-levels own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-selftest own-checks place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
 
 synth:
 	$(ORFS) synth
@@ -142,6 +161,11 @@ check-slvt:
 check-clock-tree:
 	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SDC=constraints/func.sdc \
 	  openroad -exit -no_splash -threads 4 scripts/check_clock_tree.tcl
+
+# arrival by level of the routed clock tree (the routed column of the specification's budget)
+clock-levels:
+	LEVELS_ODB=$(FLOW_RESULTS)/6_final.odb LEVELS_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  LEVELS_SDC=constraints/func.sdc openroad -exit -no_splash -threads 2 scripts/clock_levels.tcl
 
 own-checks-selftest:
 	tests/cases/own_checks/selftest.sh build/own_checks

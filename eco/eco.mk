@@ -3,12 +3,14 @@
 
 ECO_BUILD ?= build
 ECO_JOBS ?= 2
-ECO_TREE = rtl tb model tests constraints signoff doc flow design.json
+ECO_TREE = rtl tb model tests constraints signoff doc flow design.json runs/signoff.csv
 ECO_CONFIGS = signoff/pbch_eco1.toml signoff/pbch_eco2.toml
-ECO_BASE_RESULTS = build/eco5/results/asap7/pbch/base
+# revision A's final database, which both late changes start from
+ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
 eco_log = > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 
-.PHONY: rev-a rev-b rev-c bench-rev-a bench-rev-b bench-rev-c
+.PHONY: rev-a rev-b rev-c bench-rev-a bench-rev-b bench-rev-c synth-rev-b synth-rev-c layout-rev-b layout-rev-c \
+	signoff-rev-b signoff-rev-c release-rev-b release-rev-c
 
 # source copies: tracked files of HEAD, the eco configurations as they stand, then the patch
 rev-a rev-b rev-c: rev-%:
@@ -51,3 +53,55 @@ bench-rev-c: rev-c
 	  -D results=$(abspath $(ECO_BUILD))/rev_c/results/asap7/pbch/base -D start=$(abspath $(ECO_BASE_RESULTS))/6_final.odb \
 	  --out $(abspath $(ECO_BUILD))/rev_c/signoff $(call eco_log,../signoff.log)
 	tail -n 1 $(ECO_BUILD)/rev_c/signoff.log
+
+# layout of a revision: the revision's own synthesis (ORFS in the copy, work folder
+# ECO_BUILD/rev_X), then the functional eco of A's final database (scripts/eco_patch.tcl), which
+# proves the patched netlist equal to the revision's and follows its edits with the global router,
+# the eco route of the nets that lost their wires (flow/eco_route.tcl), and the flow's final
+# report, GDS merge and wire patch on the revision's copy of the configuration
+rev_work = $(abspath $(ECO_BUILD))/rev_$(1)
+rev_results = $(call rev_work,$(1))/results/asap7/pbch/base
+rev_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(call rev_work,$(1))/src/flow/config.mk WORK_HOME=$(call rev_work,$(1)) NUM_CORES=$(NUM_CORES)
+rev_time = /usr/bin/time -a -o $(call rev_work,$(1))/steps.txt -f "$(2): %e s, %M kB"
+
+synth-rev-b synth-rev-c: synth-rev-%: rev-%
+	$(call rev_time,$*,synth) $(call rev_orfs,$*) synth $(call eco_log,$(call rev_work,$*)/synth.log)
+
+layout-rev-b layout-rev-c: layout-rev-%:
+	test -s $(call rev_results,$*)/1_2_yosys.v
+	test -s $(ECO_BASE_RESULTS)/6_final.odb
+	rm -rf $(call rev_work,$*)/eco
+	mkdir -p $(call rev_work,$*)/eco $(call rev_work,$*)/reports/asap7/pbch/base
+	$(call rev_time,$*,eco_patch) env ECO_ODB=$(abspath $(ECO_BASE_RESULTS))/6_final.odb \
+	  ECO_NETLIST=$(call rev_results,$*)/1_2_yosys.v ECO_OUT=$(call rev_work,$*)/eco/patched.odb \
+	  ECO_WORK=$(call rev_work,$*)/eco ECO_PREFIX=eco_$*_ ECO_EQUIV=1 ECO_GLOBAL_ROUTE=1 \
+	  ECO_SCAN_CHAINS=$(abspath $(ECO_BASE_RESULTS))/scan_chains.json \
+	  ECO_SCAN_CHAINS_OUT=$(call rev_results,$*)/scan_chains.json \
+	  openroad -exit -no_splash -threads 1 scripts/eco_patch.tcl $(call eco_log,$(call rev_work,$*)/eco/patch.log)
+	$(call rev_time,$*,eco_route) env ECO_ROUTE_RUN_IN=$(call rev_work,$*)/eco/patched.odb \
+	  ECO_ROUTE_RUN_OUT=$(call rev_results,$*)/6_1_fill.odb RESULTS_DIR=$(call rev_work,$*)/eco \
+	  REPORTS_DIR=$(call rev_work,$*)/reports/asap7/pbch/base OPENROAD_EXE=$$(command -v openroad) \
+	  NUM_CORES=$(NUM_CORES) openroad -exit -no_splash -threads 1 scripts/eco_route_run.tcl \
+	  $(call eco_log,$(call rev_work,$*)/eco/route.log)
+	cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(call rev_results,$*)/6_1_fill.sdc
+	$(call rev_time,$*,final_report) $(call rev_orfs,$*) do-6_report $(call eco_log,$(call rev_work,$*)/eco/report.log)
+	$(call rev_time,$*,gds) $(call rev_orfs,$*) do-gds $(call eco_log,$(call rev_work,$*)/eco/gds.log)
+	$(MAKE) --no-print-directory gds-patch FLOW_BUILD=$(call rev_work,$*)
+	cat $(call rev_work,$*)/eco/report.txt
+
+# sign-off of a revision in its copy, against A's final database as the frozen start
+signoff-rev-b signoff-rev-c: signoff-rev-%:
+	cd $(call rev_work,$*)/src && signoff run signoff/$(if $(filter b,$*),pbch_eco1,pbch_eco2).toml \
+	  -D results=$(call rev_results,$*) -D start=$(abspath $(ECO_BASE_RESULTS))/6_final.odb \
+	  -j $(SIGNOFF_JOBS) --record --out $(call rev_work,$*)/signoff; \
+	  status=$$?; name=$(if $(filter b,$*),pbch_eco1,pbch_eco2); \
+	  { grep -v "^$$name," $(CURDIR)/runs/signoff.csv; grep "^$$name," runs/signoff.csv; } > runs/signoff.merged && \
+	  mv runs/signoff.merged $(CURDIR)/runs/signoff.csv; \
+	  scripts/own_checks.sh $(call rev_results,$*) $(call rev_work,$*)/own_checks || status=1; \
+	  exit $$status
+
+release-rev-b release-rev-c: release-rev-%:
+	cd $(call rev_work,$*)/src && signoff run signoff/$(if $(filter b,$*),pbch_eco1,pbch_eco2).toml \
+	  -D results=$(call rev_results,$*) -D start=$(abspath $(ECO_BASE_RESULTS))/6_final.odb \
+	  -j $(SIGNOFF_JOBS) --release --out $(call rev_work,$*)/release

@@ -77,6 +77,19 @@ proc eco_net {name} {
   return $net
 }
 
+# with ECO_GLOBAL_ROUTE=1 the global router follows the edits incrementally, so that every net
+# that loses its wires has a fresh global route for flow/eco_route.tcl. the layers and shares are
+# the flow's (flow/config.mk, flow/route_pre.tcl).
+set eco_global_route [eco_setting ECO_GLOBAL_ROUTE 0]
+if {$eco_global_route} {
+  set_routing_layers -signal [eco_setting MIN_ROUTING_LAYER M2]-[eco_setting MAX_ROUTING_LAYER M7]
+  set_routing_layers -clock [eco_setting MIN_CLK_ROUTING_LAYER M5]-[eco_setting MAX_ROUTING_LAYER M7]
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.15
+  global_route -start_incremental
+}
+
 # positions before the edit, to count moves
 set eco_before [dict create]
 foreach inst [$block getInsts] {
@@ -405,6 +418,20 @@ foreach inst $eco_new {
 }
 if {$eco_floating > 0} {
   utl::error FLW 979 "eco_patch: $eco_floating supply pins of new cells are not connected"
+}
+
+if {$eco_global_route} {
+  global_route -end_incremental
+  set eco_no_guide {}
+  foreach name $eco_unrouted_list {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [llength [$net getGuides]] == 0} {
+      lappend eco_no_guide $name
+    }
+  }
+  if {[llength $eco_no_guide] > 0} {
+    utl::error FLW 983 "eco_patch: [llength $eco_no_guide] nets to route have no global route: [lrange $eco_no_guide 0 9]"
+  }
 }
 
 write_db $eco_out
