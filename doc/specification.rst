@@ -524,7 +524,7 @@ SLVT cells at 30 ps input slew and Elmore delays of minimum-width M5 wire (19.3 
 per um). It is the bound for a fully loaded branch: a tap with 16 gates over its region, a gate
 with four leaves and a leaf with 32 registers.
 
-.. list-table:: Insertion at SS by level
+.. list-table:: Insertion at SS by level: the budget, and the latest arrival of the routed tree
    :header-rows: 1
 
    * - level
@@ -533,78 +533,98 @@ with four leaves and a leaf with 32 registers.
      - cell (ps)
      - wire (ps)
      - arrival (ps)
+     - routed (ps)
    * - pin buffer
      - BUFx16f
      - 84.2
      - 25.3
      - 15.6
      - 40.9
+     - 25.9
    * - trunk, split across x
      - BUFx16f
      - 86.7
      - 30.5
      - 16.4
      - 87.8
+     - 63.1
    * - trunk, split across x
      - BUFx16f
      - 43.3
      - 26.1
      - 5.1
      - 119.0
+     - 97.8
    * - trunk, split across y
      - BUFx16f
      - 42.1
      - 26.0
      - 4.8
      - 149.9
+     - 124.2
    * - trunk, split across x
      - BUFx16f
      - 21.7
      - 24.0
      - 1.8
      - 175.6
+     - 151.8
    * - trunk, split across y
      - BUFx16f
      - 21.1
      - 23.9
      - 1.7
      - 201.2
+     - 176.7
    * - trunk, split across x
      - BUFx16f
      - 10.8
      - 22.9
      - 0.7
      - 224.7
+     - 199.8
    * - trunk, split across y
      - BUFx16f
      - 10.5
      - 22.8
      - 0.7
      - 248.2
+     - 216.7
    * - tap
      - BUFx16f
      - 21.4
      - 35.0
      - 8.0
      - 291.3
+     - 249.1
    * - clock gate
      - ICGx4
      - 20.0
      - 36.9
      - 2.5
      - 330.6
+     - 279.4
    * - leaf
      - BUFx12f
      - 15.0
      - 26.6
      - 2.5
      - 359.7
+     - 306.0
 
-The trunk alone takes 248 ps, because every tap lies about 300 um of wire and eight buffers from
-the pin at the north edge. A fully loaded branch would reach 360 ps, over the 350 ps limit, so
-the sizing matters: most taps drive far fewer than 16 gates and most gates one leaf, and each
-level is brought to the arrival that its lighter cells reach. The structure cannot reach the
-300 ps build target, which stands as a miss.
+The trunk alone takes 248 ps in the budget, because every tap lies about 300 um of wire and eight
+buffers from the pin at the north edge. A fully loaded branch would reach 360 ps, over the 350 ps
+limit, so the sizing matters: most taps drive far fewer than 16 gates and most gates one leaf, and
+each level is brought to the arrival that its lighter cells reach.
+
+The last column is the latest output arrival of each level in the routed tree of run full-a1e, at
+SS with the flow's extraction and no derate (``scripts/clock_levels.tcl``); its register and SRAM
+clock pins read 274.8 to 309.1 ps. The budget runs 15 to 54 ps above the routed tree at every
+level, for two reasons that the routed figures show. Its cell delays take a 30 ps input slew and a
+full load, while the routed trunk buffers take 17 to 26 ps. Its wires are minimum-width M5 at 19.3
+ohm per um, while the routed trunk runs on M5 to M7 at double spacing, whose wire delays were 1 to
+11 ps a level against the budget's 0.7 to 16.4 ps. The budget is therefore a bound, not an
+estimate. The routed tree still misses the 300 ps build target by 9 ps and meets the 350 ps limit.
 
 SRAMs are clocked like ungated registers, so their clock pins arrive within the registers' span.
 

@@ -211,8 +211,9 @@ The eco stage (5 min 31 s, 3.5 GB) extracted the routed database and read it at 
    pdn_vias: 6240 supply vias shortened to 7 rows
    pdn_vias: 2080 M6 bars at the stacks cut to 522 nm
 
-Hold, which read -14.2 ps on the global-route estimate, reads +11.0 ps once extracted, so the 20 ps
-margin left about 11 ps. Setup closed at +5.8 ps rather than at the 20 ps margin.
+These slacks are not valid for the clock (see "Clock net names" below): the tree's nets bore their
+drivers' names, and the parasitics read back left the tree's wires out. Setup closed at +5.8 ps
+rather than at the 20 ps margin.
 
 The clock tree check on the eco stage's database with its extracted parasitics (SS):
 
@@ -221,9 +222,8 @@ The clock tree check on the eco stage's database with its extracted parasitics (
    clk: 14044 sinks (11 macro), insertion 202.0 to 228.7 ps, skew 26.7 ps, from clk
    ring_clk: 425 sinks (0 macro), insertion 91.5 to 103.2 ps, skew 11.7 ps, from ring_clk
 
-Both clocks meet the build targets of 300 and 60 ps as well as the limits: the placement estimate
-on M5 RC (337.8 ps) was far above the routed tree, whose trunk lies on M5 to M7. Clock slew at TT
-was not measured here.
+These figures are wrong for the same reason: with the tree's wires left out, the check read the
+tree's cells alone. The routed tree reads 274.8 to 309.1 ps (below).
 
 Leaf loop and macro reads (``scripts/closure_slack.tcl`` on the same database and parasitics, SS,
 ``func``):
@@ -260,3 +260,76 @@ Fill, final report and GDS
 shape missing from the merged GDS (``gds_wire_patch: 0 regions added``). The flow's own drop
 analysis, at its default feed points rather than the bumps, read 11.0% on VDD. The sign-off run
 and the own checks on this GDS were not started.
+
+Clock net names, and the eco stage again (run full-a1e)
+-------------------------------------------------------
+
+The first sign-off run on this GDS stopped in every check that reads the final netlist: Yosys
+would not add the cell ``clktree_clk_g100_leaf0`` because a wire of the same name existed. The tree
+stage of ``a822b81`` gave each tree net its driver's name, which Verilog does not allow, since cells
+and nets share one name space. The same clash spoilt the parasitics: ``read_spef`` took each tree
+net's internal nodes (``clktree_clk_g78_leaf1:132``) for pins of the cell of that name, printed
+STA-1652 for them and left the tree's wires out. Every extracted figure above that involves the
+clock, the own clock check's 202.0 to 228.7 ps and the eco stage's hold of +11.0 ps among them,
+was therefore read without the tree's wires. The own scan shift simulation failed on the same
+netlist.
+
+The tree stage now names each net after its driver with ``_net`` added, the eco stage renames any
+net that bears a cell's name (1,234 nets here), and the own clock check fails on such a net, before
+it reads any parasitics. Run full-a1e is full-a1 with the eco stage and the finish redone by the
+flow of ``1e84d99`` on full-a1's detailed-routed database (``build/a1e``), with the eco stage's new
+cells on:
+
+.. code-block:: text
+
+   eco: 1234 nets renamed apart from the cells of the same name
+   eco: before   worst slack max 0.73    worst slack min -7.74   tns max 0.00
+   eco: slew round 0, 22 pins over 300 ps, 12 drivers, 12 faster
+   eco: slew round 1, 6 pins over 300 ps, 6 drivers, 0 faster
+   eco: after    worst slack max 3.56    worst slack min -7.74
+   eco: slew repair with a margin of 15%      [INFO RSZ-0038] Inserted 3 buffers in 20 nets.
+   eco: 0 clock pins given a buffer of their own
+   eco: hold repair with a margin of 6 ps    1 endpoint, u_rr.u_array.g_group[5].group_q[55]/SI, -7.742 ps
+                                             [INFO RSZ-0032] Inserted 4 hold buffers.
+   eco: 7 new cells, 11 nets to route again
+   eco_route: 11 nets routed (0 of them kept nets routed again), 2 windows, no marker (1804 s)
+   eco_route_compare: 152040 nets compared, 0 changed; 11 of 11 routed nets have wires
+
+With the tree's wires in, hold read -7.7 ps at one scan input rather than +11.0 ps, and setup
++0.7 ps before the swaps rather than +3.1 ps. The eco stage took 45 min 18 s at 12.2 GB peak, of
+which the eco route took 30 minutes: one of its two windows (6 nets, 88 x 69 um at the die's
+south edge) needed nine router passes, and its session grew to 12 GB. The finish took 21 min 53 s
+at 5.2 GB, and the wire patch found no shape missing from the merged GDS.
+
+The clock tree check on the final database with the final extraction (SS, own check of
+``scripts/own_checks.sh``):
+
+.. code-block:: text
+
+   clk: 14044 sinks (11 macro), insertion 274.8 to 309.1 ps, skew 34.2 ps
+   ring_clk: 425 sinks, insertion 116.5 ps latest, skew 13.7 ps
+
+Both clocks meet the limits of 350 ps and 80 ps and the skew target of 60 ps; ``clk`` misses the
+300 ps build target by 9 ps. Arrival by level (``scripts/clock_levels.tcl``, latest output at SS,
+no derate), which the specification's insertion budget now compares with its bound:
+
+.. code-block:: text
+
+   level                   cells  earliest      mean    latest      cell      wire
+   pin buffer                  1      25.9      25.9      25.9      19.7       0.0
+   trunk, depth 0              1      63.1      63.1      63.1      26.3      10.9
+   trunk, depth 1              2      97.2      97.5      97.8      25.0       9.5
+   trunk, depth 2              4     122.0     123.2     124.2      21.6       4.1
+   trunk, depth 3              8     147.2     149.4     151.8      21.1       5.1
+   trunk, depth 4             16     168.4     171.5     176.7      19.6       2.5
+   trunk, depth 5             32     189.3     193.1     199.8      18.9       2.7
+   trunk, depth 6             61     207.3     211.3     216.7      17.3       1.2
+   tap                       126     231.5     238.9     249.1      26.5       1.0
+   branch buffer              61     254.1     264.5     274.7      23.0       2.3
+   clock gate                673     250.8     265.9     279.4      22.0       4.8
+   leaf                      903     274.8     290.5     306.0      24.0       0.5
+   sink pins               14044     274.8     293.4     309.1
+
+The own checks on full-a1e all pass (7 min 32 s): starting utilization 45.56%, final utilization
+40.99%, SLVT 10.14% of the cells (10.53% of their area), the clock tree as above, the scan shift
+simulation through all 16 chains, and the four-state reset simulation.
