@@ -7,7 +7,7 @@ design = "design.json"
 [vars]
 results = "build/rev_b/results/asap7/pbch/base"
 final = "6_final"
-start = "build/eco5/results/asap7/pbch/base/6_final.odb"
+start = "build/pbch/results/asap7/pbch/base/6_final.odb"
 
 [files]
 synth = "$results/1_2_yosys.v"
