@@ -1,0 +1,98 @@
+Late changes on the base revision's final database (eco-c1, eco-b1)
+==================================================================
+
+Revisions B and C are each revision A's final database (run full-a1e, ``build/a1e``) with its own
+functional eco, made by ``make layout-rev-b`` and ``make layout-rev-c`` of ``d0f414d``
+(``eco/eco.mk``) with ``ECO_BASE_RESULTS=build/a1e/results/asap7/pbch/base`` and
+``NUM_CORES=3``. Both ran side by side. Each revision's netlist is the ORFS synthesis of the
+revision's source copy (the base RTL with ``eco/rev_b.patch`` or ``eco/rev_c.patch``).
+
+Steps of one revision:
+
+- ``scripts/eco_patch.tcl``: ``eco_patch_diff.py`` compares the database's netlist with the
+  revision's by simulation, builds the changed logic and proves every patched point equal to the
+  revision's (ABC); the edits are made with every existing cell held, the new cells are legalized
+  at the centroid of their connections, fill is taken out under them and put back around them, and
+  the global router follows the edits incrementally; ``eco_patch_equiv.py`` then proves the whole
+  patched netlist equal to the revision's synthesized netlist (registers cut by name, clock gates
+  as enables);
+- ``flow/eco_route.tcl`` (through ``scripts/eco_route_run.tcl``): the nets without wires are
+  detail-routed in windows of their own, and every other net must keep its wires exactly;
+- the flow's final report (extraction, ``6_final.*``), GDS merge and wire patch, in the revision's
+  copy of the configuration.
+
+Revision C (eco-c1)
+-------------------
+
+.. code-block:: text
+
+   eco_patch_diff: 16056 compared points in scope, 1 changed, 11 new, 0 only in the database
+   eco_patch_diff: new register u_ctrl.last_second_crc_ok: clock clktree_clk_g672_leaf0_net of
+                   u_ctrl.last_crc_ok, scan chain after it, before u_ctrl.last_metric[2]
+   cells added: 11 (3 registers)   removed: 1   resized: 0   moved: 0
+   nets to route: 29 (330 pins)
+   fill removed under new cells: 20, added in the gaps: 22
+   largest legalization move: 8.946 um
+   eco_patch_equiv: cec in 1021 s: equivalent
+   eco_route: 31 nets routed (2 of them kept nets routed again), 1 window, no marker (1045 s)
+   eco_route: 2 kept nets routed again: net21346 u_ctrl.u_status_gate.enable
+   eco_route_compare: 152030 nets compared, 0 changed; 31 of 31 routed nets have wires
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - elapsed
+     - peak memory
+   * - eco patch, with the whole-netlist proof
+     - 27 min 0 s
+     - 2.6 GB
+   * - eco route
+     - 23 min 43 s
+     - 5.1 GB
+   * - final report
+     - 17 min 31 s
+     - 5.2 GB
+   * - GDS merge
+     - 38 s
+     - 1.2 GB
+
+Revision B (eco-b1)
+-------------------
+
+.. code-block:: text
+
+   eco_patch_diff: the 288 patched points are proved equal to the revision's
+   eco_patch_diff: 327 cells added (0 registers), 366 pins of existing cells reconnected, 10 cells
+                   removed; {'cover groups': 35, 'cover gates': 327, 'copied cones': 6}
+   masters added: OR2x2 289, AND2x2 12, AND3x1 12, INVx1 12, AO21x1 1, NAND2x1 1
+   cells added: 327   removed: 10   resized: 0   moved: 0
+   nets to route: 647 (1791 pins)
+   fill removed under new cells: 273, added in the gaps: 330
+   largest legalization move: 1.447 um
+   eco_route: round 1: 647 nets in 1 window, 3 markers left, 3 kept nets in them (3697 s)
+   eco_route: round 2: 650 nets in 1 window, no marker (5981 s in all)
+   eco_route: 3 kept nets routed again: _000297_ _020052_ clktree_clk_r9_6_leaf0_net
+   eco_route_compare: 151718 nets compared, 0 changed; 650 of 650 routed nets have wires
+
+The 288 changed points are the 12-bit path metrics and candidate metrics of the leaf loop
+(``u_dec.cand_metric``, 16 words, and ``u_dec.metric``, 8 words). Each bit takes one OR2 of its sum
+with its word's overflow signal. The 24 overflow signals take 36 cells: an AND3 of existing nets
+for 12 words, and an AND2 of an existing net and an inverted one for the other 12. Three cells lie
+elsewhere.
+
+The eco route of revision B took 100 minutes in one window of 5,008 um2 over the decoder: its
+first round ended with 3 markers against kept wires, and the second round routed the window again
+with those three nets, one of them a clock leaf net, whose wires then changed. Peak memory of the
+window's session was about 11 GB.
+
+The goal of at most 300 cells added, resized or moved
+-----------------------------------------------------
+
+Revision B adds 327 cells against the goal of 300. Its change alters the next state of 288
+register bits, each driven by a cell of its own, so at least 288 cells must be added or changed.
+The patch spends 39 more. Folding each word's AND into its bits' gates (AO31 in place of OR2 for
+the 12 AND3 words, AO21 with the inverter kept for the other 12) would remove 24 cells and reach
+303 by count; reaching 300 would need, in addition, the complement of each of the 12 inverted
+signals from a net that revision A already has. Neither was tried. The goal stays a miss with the
+figure of 327, in the pending list.
