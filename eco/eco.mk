@@ -3,7 +3,7 @@
 
 ECO_BUILD ?= build
 ECO_JOBS ?= 2
-ECO_TREE = rtl tb model tests constraints signoff doc flow design.json runs/signoff.csv
+ECO_TREE = rtl tb model tests constraints signoff doc flow scripts design.json runs/signoff.csv
 ECO_CONFIGS = signoff/pbch_eco1.toml signoff/pbch_eco2.toml
 # revision A's final database, which both late changes start from
 ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
