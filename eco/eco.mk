@@ -98,7 +98,7 @@ signoff-rev-b signoff-rev-c: signoff-rev-%:
 	  status=$$?; name=$(if $(filter b,$*),pbch_eco1,pbch_eco2); \
 	  { grep -v "^$$name," $(CURDIR)/runs/signoff.csv; grep "^$$name," runs/signoff.csv; } > runs/signoff.merged && \
 	  mv runs/signoff.merged $(CURDIR)/runs/signoff.csv; \
-	  scripts/own_checks.sh $(call rev_results,$*) $(call rev_work,$*)/own_checks || status=1; \
+	  OWN_CHECKS_FLOORPLAN=$(abspath $(ECO_BASE_RESULTS))/2_1_floorplan.odb scripts/own_checks.sh $(call rev_results,$*) $(call rev_work,$*)/own_checks || status=1; \
 	  exit $$status
 
 release-rev-b release-rev-c: release-rev-%:

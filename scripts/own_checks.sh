@@ -22,7 +22,10 @@ check() {
 
 openroad_run=(openroad -exit -no_splash -threads 4)
 
-check utilization_start env CHECK_UTIL_MODE=start CHECK_ODB="$results/2_1_floorplan.odb" \
+# a revision made by eco on the base's database has no floorplan of its own: OWN_CHECKS_FLOORPLAN
+# names the base's, on which the revision's synthesized netlist is measured
+floorplan=${OWN_CHECKS_FLOORPLAN:-$results/2_1_floorplan.odb}
+check utilization_start env CHECK_UTIL_MODE=start CHECK_ODB="$floorplan" \
   CHECK_SYNTH_ODB="$results/1_synth.odb" "${openroad_run[@]}" scripts/check_utilization.tcl
 check utilization_final env CHECK_UTIL_MODE=final CHECK_ODB="$results/6_final.odb" \
   "${openroad_run[@]}" scripts/check_utilization.tcl
