@@ -81,6 +81,42 @@ with its word's overflow signal. The 24 overflow signals take 36 cells: an AND3 
 for 12 words, and an AND2 of an existing net and an inverted one for the other 12. Three cells lie
 elsewhere.
 
+Leaf loop before and after (``scripts/closure_slack.tcl`` on each final database with its
+extraction, SS, ``func``):
+
+.. code-block:: text
+
+   stage              endpoints   A (full-a1e)   B (eco-b1)
+   candidate update         288       140.4 ps     -127.0 ps  u_dec.metric[0][15] from u_dec.g_pointer[1].pointer[4]
+   penalty sum               88       127.5 ps      127.5 ps
+   pruning compare          120       284.7 ps      283.6 ps
+
+Sign-off agrees: ``setup/func/SS`` reads -127.0 ps, 102 of 30,974 endpoints miss, by 4.28 ns in
+all. The worst path (sign-off's report) runs from the pointer register through the adder to the
+word's existing overflow term (``_252677_``, OR3x1 SLVT, at 1,283 ps), then through three cells of
+the patch and four cells of revision A that the patch put on the path:
+
+.. code-block:: text
+
+   cell        master              fanout  slew ps  delay ps  arrival ps
+   eco_b_28    INVx1_ASAP7_75t_R       12    106.0      58.4     1,340.9   (patch: overflow, inverted)
+   eco_b_36    OR2x2_ASAP7_75t_R        2     29.9      62.0     1,402.9   (patch: saturated candidate bit)
+   _248488_    NAND2x1_ASAP7_75t_R      1     36.1      17.1     1,420.0   (A's metric update, now after the patch)
+   _248489_    OA211x2_ASAP7_75t_R      1     23.5      64.1     1,484.1
+   _248491_    OAI22x1_ASAP7_75t_R      1     50.6      23.2     1,507.3
+   _248492_    AND2x2_ASAP7_75t_R       1     23.0      44.1     1,551.4
+   eco_b_466   OR2x2_ASAP7_75t_R        1     22.3      35.3     1,586.5   (patch: saturated metric bit)
+   u_dec.metric[0][15]/D                                          1,586.8   required 1,459.8
+
+The patch saturates the candidate word and then the path metric that the update selects from it,
+so the update logic of revision A now lies between two patched gates, and every cell from the
+inverter on is RVT, the patch's inverter at the smallest size driving 12 gates. The leaf loop's
+80 ps of margin in A does not cover the 267 ps that this adds. Swapping these seven cells to SLVT
+keeps every footprint and wire, but would recover, by an estimate that was not measured, about a third of
+their 303 ps, not enough; a closure needs larger new cells or a patch that takes the overflow
+earlier, and with either the changed nets must be routed again. Neither was tried: revision B is
+not signed off.
+
 The eco route of revision B took 100 minutes in one window of 5,008 um2 over the decoder: its
 first round ended with 3 markers against kept wires, and the second round routed the window again
 with those three nets, one of them a clock leaf net, whose wires then changed. Peak memory of the

@@ -333,3 +333,30 @@ no derate), which the specification's insertion budget now compares with its bou
 The own checks on full-a1e all pass (7 min 32 s): starting utilization 45.56%, final utilization
 40.99%, SLVT 10.14% of the cells (10.53% of their area), the clock tree as above, the scan shift
 simulation through all 16 chains, and the four-state reset simulation.
+
+Leaf loop and macro reads on the final database of full-a1e (``scripts/closure_slack.tcl`` with
+``6_final.spef``, SS, ``func``; the earlier figures above lacked the tree's wires):
+
+.. code-block:: text
+
+   worst setup slack of the design 3.6 ps
+   stage              endpoints  slack ps  endpoint / startpoint
+   candidate update         288     140.4  u_dec.metric[0][23] from u_dec.g_pointer[1].pointer[4]
+   penalty sum               88     127.5  u_dec.penalty[0][20] from u_dec.landing_b[57]
+   pruning compare          120     284.7  u_dec.u_sort.beats_q[93] from u_dec.cand_metric[60]
+
+   macro                    endpoints  slack as timed  with the read x 1.387 (SS/TT of the cells)
+   u_dec.u_llr_a.u_macro          256     564.1         501.6      (crossbar, to u_dec.landing_a)
+   u_dec.u_llr_b.u_macro          256     701.3         638.7      (crossbar, to u_dec.landing_b)
+   u_dec.u_psum.u_macro          1024     618.0         555.5
+   u_llr0.u_macro                  64     728.7         666.2
+   u_llr1.u_macro                  64     873.8         811.2
+   u_tone_b0_data0.u_macro         64     670.1         607.6
+   u_tone_b0_data1.u_macro         64     751.1         688.5
+   u_tone_b0_dmrs.u_macro          64     767.1         704.6
+   u_tone_b1_data0.u_macro         64     669.7         607.2
+   u_tone_b1_data1.u_macro         64     757.2         694.6
+   u_tone_b1_dmrs.u_macro          64     872.1         809.6
+
+Every leaf-loop stage keeps more than its 80 ps. The macro-read slacks rest on the typical-only
+SRAM views and are estimates.
