@@ -42,9 +42,14 @@ revision letter and the run that made them.
      - database
      - state
    * - A
-     - final database of run ``eco5`` (tree of run ``full-p4c``)
-     - not signed off: run ``signoff-eco5`` misses hold at FF by 0.09 ps at one scan input, and
-       leaves 13 pins over the slew limit at SS and one clock pin over the clock slew limit at TT
+     - final database of run ``full-a1e``
+     - signed off: run ``signoff-a1e``, SIGNOFF PASS; own checks pass
+   * - B
+     - final database of run ``eco-b1``: A's final database with the eco of late change 1
+     - not signed off: run ``signoff-b1`` misses setup at SS by 127.0 ps on 102 endpoints of the leaf loop, and its eco adds 327 cells against 300; own checks pass
+   * - C
+     - final database of run ``eco-c1``: A's final database with the eco of late change 2
+     - signed off: run ``signoff-c1``, SIGNOFF PASS; own checks pass
 
 Views
 =====
@@ -86,8 +91,9 @@ The ASAP7 clock gates (ICG) condition their fall arc from ``CLK`` to ``GCLK`` on
 SE``. With ``scan_en`` held high, OpenSTA then passes no rising clock edge through a gate, and the
 ``shift`` view lost the arcs of chains 0 to 14. The views, the constraints and the figures are
 therefore timed with a copy of the sequential libraries that lacks this condition. The ``func`` and
-``shift`` views of revision A then differ only in the clock tree path, by less than 0.2 ps,
-because the scan flops' arcs from ``SI`` do not depend on ``SE``.
+``shift`` views of revision A on run ``eco5`` then differed only in the clock tree path, by less
+than 0.2 ps, because the scan flops' arcs from ``SI`` do not depend on ``SE``; this comparison was
+not repeated on the later runs.
 
 Pins and budgets
 ================
@@ -164,63 +170,126 @@ to the first synchronizer stage.
    * - A
      - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
      - ``clk``
-     - 115.1
-     - 55.7
-     - 25.1
-     - 250.4
-     - 209.4
-     - 188.0
+     - 227.0
+     - 129.6
+     - 74.4
+     - 171.4
+     - 146.1
+     - 139.0
    * - A
      - ``res_ready``
      - ``clk``
-     - -24.3
-     - -13.8
-     - -9.3
-     - 273.1
-     - 201.4
-     - 163.5
+     - 73.4
+     - 38.8
+     - 18.0
+     - 165.5
+     - 140.5
+     - 128.7
    * - A
      - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``ring_clk``
-     - 370.0
-     - 248.5
-     - 192.3
-     - 85.5
-     - 67.9
-     - 62.1
+     - 320.6
+     - 226.2
+     - 183.7
+     - 17.7
+     - 22.9
+     - 27.0
    * - A
      - ``scan_in[14:0]``
      - ``clk``
-     - -115.1
-     - -61.6
-     - -39.2
-     - 332.6
-     - 243.0
-     - 196.4
+     - -25.6
+     - -10.5
+     - -10.3
+     - 205.6
+     - 164.7
+     - 146.8
    * - A
      - ``scan_in[15]``
      - ``ring_clk``
+     - 56.6
+     - 52.5
+     - 46.6
      - -17.3
-     - 1.3
-     - 8.5
-     - 57.8
-     - 29.7
-     - 16.8
+     - -23.3
+     - -21.1
    * - A
      - ``rst_n``
      - ``clk``
-     - -280.9
-     - -217.7
-     - -180.0
+     - -189.7
+     - -159.4
+     - -143.2
      - none
      - none
      - none
    * - A
      - ``ring_rst_n``
      - ``ring_clk``
-     - -126.5
-     - -96.8
-     - -78.5
+     - -53.9
+     - -44.4
+     - -38.5
+     - none
+     - none
+     - none
+   * - C
+     - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
+     - ``clk``
+     - 226.8
+     - 129.6
+     - 74.4
+     - 171.4
+     - 146.1
+     - 139.1
+   * - C
+     - ``res_ready``
+     - ``clk``
+     - 73.3
+     - 38.8
+     - 18.0
+     - 165.5
+     - 140.5
+     - 128.7
+   * - C
+     - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - ``ring_clk``
+     - 331.3
+     - 233.8
+     - 189.2
+     - 17.8
+     - 23.0
+     - 27.0
+   * - C
+     - ``scan_in[14:0]``
+     - ``clk``
+     - -25.6
+     - -10.5
+     - -10.3
+     - 205.6
+     - 164.7
+     - 146.8
+   * - C
+     - ``scan_in[15]``
+     - ``ring_clk``
+     - 56.5
+     - 52.5
+     - 46.6
+     - -17.2
+     - -23.3
+     - -21.0
+   * - C
+     - ``rst_n``
+     - ``clk``
+     - -189.7
+     - -159.3
+     - -143.2
+     - none
+     - none
+     - none
+   * - C
+     - ``ring_rst_n``
+     - ``ring_clk``
+     - -54.0
+     - -44.4
+     - -38.5
      - none
      - none
      - none
@@ -237,33 +306,63 @@ to the first synchronizer stage.
    * - A
      - ``tone_tready``
      - ``clk``
-     - 546.4
-     - 408.3
-     - 329.0
+     - 489.8
+     - 382.5
+     - 322.7
    * - A
      - ``res_data``, ``res_valid``
      - ``clk``
-     - 703.7
-     - 523.9
-     - 421.8
+     - 633.8
+     - 469.6
+     - 377.5
    * - A
      - ``ring_so``
      - ``ring_clk``
-     - 278.0
-     - 200.4
-     - 156.9
+     - 208.6
+     - 151.0
+     - 119.2
    * - A
      - ``scan_out[14:0]``
      - ``clk``
-     - 585.1
-     - 457.6
-     - 385.5
+     - 501.9
+     - 407.7
+     - 357.5
    * - A
      - ``scan_out[15]``
      - ``ring_clk``
-     - 312.0
-     - 243.8
-     - 206.0
+     - 241.3
+     - 193.4
+     - 167.7
+   * - C
+     - ``tone_tready``
+     - ``clk``
+     - 489.8
+     - 382.5
+     - 322.8
+   * - C
+     - ``res_data``, ``res_valid``
+     - ``clk``
+     - 633.8
+     - 469.7
+     - 377.6
+   * - C
+     - ``ring_so``
+     - ``ring_clk``
+     - 208.7
+     - 151.0
+     - 119.2
+   * - C
+     - ``scan_out[14:0]``
+     - ``clk``
+     - 502.0
+     - 407.7
+     - 357.6
+   * - C
+     - ``scan_out[15]``
+     - ``ring_clk``
+     - 242.5
+     - 194.3
+     - 168.4
 
 Clocks
 ======
@@ -309,55 +408,103 @@ arrival at each sink. The mean is the reference of the port budgets.
      - mean
      - latest
    * - A
-     - eco5
+     - full-a1e
      - ``clk``
      - SS
      - 14,044
-     - 350.6
-     - 407.2
-     - 481.3
+     - 263.3
+     - 285.7
+     - 309.1
    * - A
-     - eco5
+     - full-a1e
      - ``clk``
      - TT
      - 14,044
-     - 260.1
-     - 303.7
-     - 358.4
+     - 208.4
+     - 225.7
+     - 242.0
    * - A
-     - eco5
+     - full-a1e
      - ``clk``
      - FF
      - 14,044
-     - 210.0
-     - 246.3
-     - 291.1
+     - 179.2
+     - 195.1
+     - 212.0
    * - A
-     - eco5
+     - full-a1e
      - ``ring_clk``
      - SS
      - 425
-     - 163.2
-     - 178.3
-     - 192.9
+     - 95.9
+     - 105.6
+     - 116.5
    * - A
-     - eco5
+     - full-a1e
      - ``ring_clk``
      - TT
      - 425
-     - 119.4
-     - 130.7
-     - 141.6
+     - 72.4
+     - 80.1
+     - 88.5
    * - A
-     - eco5
+     - full-a1e
      - ``ring_clk``
      - FF
      - 425
-     - 95.2
-     - 104.5
-     - 113.1
+     - 60.2
+     - 66.9
+     - 74.0
+   * - C
+     - eco-c1
+     - ``clk``
+     - SS
+     - 14,046
+     - 263.3
+     - 285.7
+     - 309.1
+   * - C
+     - eco-c1
+     - ``clk``
+     - TT
+     - 14,046
+     - 208.4
+     - 225.8
+     - 242.0
+   * - C
+     - eco-c1
+     - ``clk``
+     - FF
+     - 14,046
+     - 179.2
+     - 195.1
+     - 212.1
+   * - C
+     - eco-c1
+     - ``ring_clk``
+     - SS
+     - 426
+     - 96.0
+     - 105.8
+     - 117.6
+   * - C
+     - eco-c1
+     - ``ring_clk``
+     - TT
+     - 426
+     - 72.5
+     - 80.2
+     - 89.3
+   * - C
+     - eco-c1
+     - ``ring_clk``
+     - FF
+     - 426
+     - 60.3
+     - 67.0
+     - 74.8
 
-On revision A the sinks of ``clk`` spread over 131 ps at SS from earliest to latest. The
+On each revision the sinks of ``clk`` spread over about 46 ps at SS from earliest to latest. The
 integrating level balances its tree to the mean and takes the spread from the clock tree paths of
 the Liberty view.
 
@@ -377,32 +524,60 @@ Cells are counted without fillers, decaps, taps and macros.
      - area (um2)
      - share of area (%)
    * - A
-     - eco5
+     - full-a1e
      - LVT
-     - 27,838
-     - 17.67
-     - 6,816.6
-     - 33.55
+     - 23,973
+     - 15.91
+     - 6,179.0
+     - 31.21
    * - A
-     - eco5
+     - full-a1e
      - RVT
-     - 116,248
-     - 73.80
-     - 11,933.9
-     - 58.74
+     - 111,422
+     - 73.95
+     - 11,535.2
+     - 58.26
    * - A
-     - eco5
+     - full-a1e
      - SLVT
-     - 13,427
-     - 8.52
-     - 1,565.0
-     - 7.70
+     - 15,282
+     - 10.14
+     - 2,084.0
+     - 10.53
    * - A
-     - eco5
+     - full-a1e
      - all
-     - 157,513
+     - 150,677
      - 100.00
-     - 20,315.6
+     - 19,798.1
+     - 100.00
+   * - C
+     - eco-c1
+     - LVT
+     - 23,976
+     - 15.91
+     - 6,180.1
+     - 31.21
+   * - C
+     - eco-c1
+     - RVT
+     - 111,429
+     - 73.95
+     - 11,535.8
+     - 58.26
+   * - C
+     - eco-c1
+     - SLVT
+     - 15,282
+     - 10.14
+     - 2,084.0
+     - 10.53
+   * - C
+     - eco-c1
+     - all
+     - 150,687
+     - 100.00
+     - 19,799.8
      - 100.00
 
 Resets
@@ -457,16 +632,27 @@ figure is an estimate (see Estimates). Leakage is part of the other columns.
      - workload (ns)
      - energy (nJ)
    * - A
-     - signoff-eco5
+     - signoff-a1e
      - ``test=workload``, ``func``, TT
-     - 56.78
-     - 3.63
-     - 2.64
-     - 5.26
-     - 45.24
-     - 1.65
+     - 57.69
+     - 4.96
+     - 2.63
+     - 4.87
+     - 45.23
+     - 1.73
      - 28,447.5
-     - 1,615
+     - 1,641
+   * - C
+     - signoff-c1
+     - ``test=workload``, ``func``, TT
+     - 57.69
+     - 4.96
+     - 2.64
+     - 4.87
+     - 45.23
+     - 1.73
+     - 28,447.5
+     - 1,641
 
 Supply drop
 ===========
@@ -485,17 +671,29 @@ block, 144 for ``VDD`` and 99 for ``VSS``, with the workload's currents at TT. T
      - worst drop (mV)
      - at
    * - A
-     - signoff-eco5
+     - signoff-a1e
      - VDD
-     - 0.96
-     - 6.73
+     - 0.98
+     - 6.83
      - ``u_llr1.u_macro``
    * - A
-     - signoff-eco5
+     - signoff-a1e
      - VSS
      - 1.31
-     - 9.19
-     - ``clkbuf_sram_u_tone_b0_dmrs_u_macro``
+     - 9.16
+     - ``clktree_clk_r0_7_m0_leaf0``
+   * - C
+     - signoff-c1
+     - VDD
+     - 0.98
+     - 6.83
+     - ``u_llr1.u_macro``
+   * - C
+     - signoff-c1
+     - VSS
+     - 1.31
+     - 9.16
+     - ``clktree_clk_r0_7_m0_leaf0``
 
 Estimates
 =========
@@ -506,9 +704,9 @@ typical view only. These figures rest on it and are estimates:
 - the timing of every path that starts or ends at an SRAM, at SS and FF, where the typical delays
   are derated by 10% instead of being characterized (inside the block only; no path from a port
   reaches an SRAM, and no SRAM drives an output),
-- the SRAM share of power, 45.24 of 56.78 mW on revision A, which is what the view states,
-- the supply drop, which follows those currents (the worst ``VDD`` point of revision A lies at an
-  SRAM, the worst ``VSS`` point at an SRAM clock buffer).
+- the SRAM share of power, 45.23 of 57.69 mW on revisions A and C, which is what the view states,
+- the supply drop, which follows those currents (the worst ``VDD`` point of revisions A and C lies at
+  an SRAM, the worst ``VSS`` point at an SRAM's leaf clock buffer).
 
 The Liberty views, the port budgets and the clock insertion do not depend on the SRAM views.
 

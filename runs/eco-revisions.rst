@@ -132,3 +132,27 @@ the 12 AND3 words, AO21 with the inverter kept for the other 12) would remove 24
 303 by count; reaching 300 would need, in addition, the complement of each of the 12 inverted
 signals from a net that revision A already has. Neither was tried. The goal stays a miss with the
 figure of 327, in the pending list.
+
+Sign-off runs and own checks
+----------------------------
+
+``signoff-c1`` (``make signoff-rev-c``, 5 jobs): SIGNOFF PASS pbch_eco2, 28 passed; setup +3.6 ps
+at SS, hold +6.6 ps at FF, 0 slew pins over, clock slew 37.7 ps at TT, drop 1.31%, frozen: ports,
+pins, pin order and outline unchanged, 11 cells added. ``signoff-b1`` (5 jobs): SIGNOFF FAIL
+pbch_eco1, 26 passed; failed: slack (setup -127.0 ps at SS, above); open: goals (327 cells);
+hold +6.6 ps at FF, 0 slew pins over, clock slew 37.7 ps, drop 1.31%, frozen: ports, pins, pin
+order, outline and clock tree unchanged; mutants 86.7% (control 85%). Both runs recorded with
+``--record`` under their own names in ``runs/signoff.csv``; their items are in
+``runs/signoff-b1-items.csv`` and ``runs/signoff-c1-items.csv``.
+
+The first own-check runs inside ``make signoff-rev-X`` stopped at the starting utilization,
+because a revision has no floorplan of its own and the copy lacked the project's scripts; the
+starting utilization now reads the revision's synthesized netlist on A's floorplan
+(``OWN_CHECKS_FLOORPLAN``, ``7405577``), and the own checks were run again by that command on each
+revision. All pass:
+
+.. code-block:: text
+
+   revision  start    final    SLVT (cells)  clk latest / skew   ring_clk latest / skew  scan shift  four-state
+   B         45.55%   41.05%   10.12%        309.1 / 34.2 ps     116.5 / 13.7 ps         16 chains   pass
+   C         45.45%   40.99%   10.14%        309.1 / 34.2 ps     117.6 / 14.7 ps         16 chains   pass

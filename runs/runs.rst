@@ -148,8 +148,44 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      - 137,104 (synthesis)
      - +5.8
      - 0
-     - +11.0
+     - +11.0 (read without the clock tree's wires, see the record)
      - 0
      - 0 (router)
      -
      - ``full-a1.rst``
+   * - full-a1e
+     - ``0372a3f``
+     - 4
+     - full-a1's detailed route with the eco stage (4 hold and 3 slew buffers) and finish redone by the flow of ``1e84d99``; GDS and a complete sign-off run (``signoff-a1e``); figures from sign-off
+     - 137,104 (synthesis)
+     - +3.6
+     - 0
+     - +6.6
+     - 0
+     - 0 from the router and the routing check; deck: no judged marker in the sampled windows
+     - 19,798 (sign-off)
+     - ``full-a1.rst``
+   * - eco-c1
+     - ``0372a3f`` with ``eco/rev_c.patch``
+     - 4
+     - revision C: functional eco on full-a1e's final database (11 cells), eco route, GDS and a complete sign-off run (``signoff-c1``); figures from sign-off
+     - 136,470 (synthesis)
+     - +3.6
+     - 0
+     - +6.6
+     - 0
+     - 0 from the router and the routing check; deck: no judged marker in the sampled windows
+     - 19,800 (sign-off)
+     - ``eco-revisions.rst``
+   * - eco-b1
+     - ``0372a3f`` with ``eco/rev_b.patch``
+     - 4
+     - revision B: functional eco on full-a1e's final database (327 cells), eco route, GDS and a complete sign-off run (``signoff-b1``); figures from sign-off
+     - 137,106 (synthesis, sign-off count)
+     - -127.0 (102 endpoints, sign-off)
+     - -4.28
+     - +6.6
+     - 0
+     - 0 from the router and the routing check; deck: no judged marker in the sampled windows
+     - 19,825 (sign-off)
+     - ``eco-revisions.rst``

@@ -9,38 +9,46 @@ payload, SFN, half-frame bit, SSB index and CRC status. Configuration and status
 register ring with its own clock. The block is SystemVerilog, implemented flat on ASAP7 at
 800 MHz with OpenROAD-flow-scripts and its own Tcl hooks, with 11 SRAM macros.
 
-![layout of run full-a1 after global route: SRAM macros, unit regions (unnamed logic coloured by its neighbours' unit) and the clk tree](runs/layout.png)
+![layout of revision A (run full-a1e): SRAM macros, unit regions (unnamed logic coloured by its neighbours' unit) and the clk tree](runs/layout.png)
 
-**Status: not signed off.** Revision A's RTL changed after the first full pass: the write-back arms
-and table copy that no input selects were removed (`0372a3f`, `runs/rtl-removals.rst`). Its
-closure run `full-a1` (flow of `a822b81`) has a designed clock tree and is routed with no
-router violation and through its eco stage (detailed routing with the flow of `c6990c6`);  its
-fill, final report and GDS are made (`build/a1`, not committed), but its sign-off run and own
-checks have not run yet, so the figures of `full-a1` below are the flow's own extraction. The last complete sign-off run, `signoff-eco5`,
-was made on the RTL before the removals (`101ac97`); its verdict was FAIL on one hold endpoint
-(-0.09 ps), with slew and clock slew open, and its figures below are marked with that run. The two
-late changes exist as patches with passing benches, but revisions B and C have no layout yet, and
-release 1.0 has not been made.
+Three revisions are built: A, the base; B, A with the path-metric saturation (late change 1); and
+C, A with the second-hypothesis CRC flag in ring status bit 55 (late change 2). B and C are each a
+functional eco on A's final database (`eco/`, `runs/eco-revisions.rst`).
 
-| target (specification) | measured | run, commit |
-|---|---|---|
-| one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 cycles (0.81 of the budget) | bench, `0372a3f` |
-| size: about 140,000 cells planned at 4 PEs per path (the locked size check admits 150,000 synthesized) | 137,104 cells after synthesis | `full-a1`, `0372a3f` |
-| outline fixed at RTL freeze: die 351.000 x 175.500 um (61,600.5 um2), core 346.680 x 168.480 um | as fixed; starting utilization 45.56% | `full-a1` |
-| placed WNS within 5% of the period at SS (-62 ps or better) | +1.15 ps after setup repair (leaf loop bound 80 ps tighter) | `full-a1`, `054733a` |
-| clk insertion at most 350 ps and skew within 80 ps at SS, after routing (build targets 300 and 60 ps) | 202.0 to 228.7 ps, skew 26.7 ps, routed and extracted (own check; the placement estimate on M5 RC read 306.2 to 337.8 ps) | `full-a1`, `c6990c6` |
-| ring_clk, same limits | 91.5 to 103.2 ps, skew 11.7 ps, routed and extracted | `full-a1`, `c6990c6` |
-| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty, after routing | +5.8 ps after the eco stage, flow's extraction (-2.6 ps on the global-route estimate); not yet from sign-off (`signoff-eco5`: +0.59 ps) | `full-a1`, `c6990c6` |
-| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 154.6 ps, penalty sum 140.4 ps, pruning compare 297.8 ps (flow's extraction; `eco5` read 4.7, 1.8 and 280.5 ps without the tighter bound) | `full-a1`, `c6990c6` |
-| hold at every corner | +11.0 ps, both corners, flow's extraction (-14.2 ps on the global-route estimate); not yet from sign-off (`signoff-eco5`: -0.09 ps) | `full-a1`, `c6990c6` |
-| slew at most 320 ps | 6 pins over the eco stage's own bar of 300 ps after its swaps, not yet judged against 320 ps by sign-off (`signoff-eco5`: 13 pins over at SS) | `full-a1`, `c6990c6` |
-| clock slew at most 60 ps at TT | at most 44 ps at SS at any clk pin on the tree-only estimate of full-p4c's placement (`signoff-eco5`: 90 ps at one pin) | `w16x8` tree-only, `728870f` |
-| routing on M2 to M7, M8 and M9 power only | no global-route overflow (M2 49.2%, M3 40.3% of the adjusted capacity); detailed route 0 violations after 2 h 28 min, 48.6 GB peak | `full-a1`, `c6990c6` |
-| layout rules, layout against netlist, drop, gate-level bench, coverage, mutants | pass in `signoff-eco5` on the earlier RTL; coverage 1,760 of 1,760 lines and 653 of 653 branches and mutants 30 of 30 and 17 of 20 on the current RTL | `signoff-eco5`; `0372a3f` |
-| final utilization (at most 70%) and SLVT share (at most 32%), own checks | 42.05% and 8.52% on the earlier RTL | `eco5` |
-| CI at most 45 minutes | 2,100 s, 13 steps (CI of `7921b59`); with the six steps added since, 3,721 s on a loaded machine (CI of `4979a84`) | CI of `7921b59` and `4979a84` |
+**Status.** Revision A is signed off: its sign-off run `signoff-a1e` gives SIGNOFF PASS
+and every own check passes. Revision C is signed off too (`signoff-c1`, SIGNOFF PASS, own checks
+pass). Revision B is not signed off: its sign-off run `signoff-b1` gives SIGNOFF
+FAIL on setup at SS (-127.0 ps on 102 endpoints of the leaf loop's candidate update, which the
+patch lengthens by about 267 ps), and its eco adds 327 cells against the goal of 300. Release 1.0
+is therefore not made.
 
-Stage times and peak memory of the closure run are in `runs/full-a1.rst`.
+| target (specification) | A | B | C | run, commit |
+|---|---|---|---|---|
+| one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 (0.81 of the budget) | 3,564 | 3,564 | each sign-off run's bench, `0372a3f` and each patch |
+| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,106 by sign-off's count (125,153 logic cells) | 136,470 | full-a1, eco-b1, eco-c1 |
+| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.55% | as A (frozen); 45.45% | own checks of full-a1e, eco-b1, eco-c1 |
+| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +3.6 ps | -127.0 ps on 102 endpoints: **miss** | +3.6 ps | signoff-a1e, signoff-b1, signoff-c1 |
+| hold at every corner, both modes | +6.6 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | same |
+| slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 278 ps at SS) | 0 pins over (worst 278 ps) | 0 pins over (worst 278 ps) | same |
+| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 274.8 to 309.1 ps, skew 34.2 ps | 309.1 ps latest, skew 34.2 ps | 309.1 ps latest, skew 34.2 ps | own clock check on each final database and extraction |
+| ring_clk, same limits | 116.5 ps latest, skew 13.7 ps | 116.5 ps latest, skew 13.7 ps | 117.6 ps latest, skew 14.7 ps | same |
+| clock slew at most 60 ps at TT; port skew | 37.7 ps; clk port skew 12.3 ps against 62.5 | 37.7 ps; 12.4 ps | 37.7 ps; 12.3 ps | each sign-off run |
+| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 140.4, penalty sum 127.5, pruning compare 284.7 ps | -127.0, 127.5, 283.6 ps: **miss** | not measured | `scripts/closure_slack.tcl` on each final database (flow's extraction) |
+| layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 46,960 markers of 17 rules that stock blocks break too are not judged) | pass | pass | each sign-off run |
+| static drop at most 3% with the bump feed points | VSS 1.31%, VDD 0.98% | VSS 1.31%, VDD 0.98% | VSS 1.31%, VDD 0.98% | each sign-off run |
+| power on the workload (TT), no limit | 57.69 mW (SRAMs 45.23, an estimate) | 57.60 mW | 57.69 mW | each sign-off run |
+| coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | lines and branches 100%; mutants 86.7%, control 85% | same as A | each sign-off run |
+| final utilization at most 70% and SLVT share at most 32%, own checks | 40.99%; 10.14% of cells | 41.05%; 10.12% | 40.99%; 10.14% | own checks |
+| scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | 16 chains pass; pass | 16 chains pass; pass | own checks |
+| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 327 added, 0 resized, 0 moved: **miss** | 11 added, 0 resized, 0 moved | signoff-b1, signoff-c1 |
+| macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline and clock tree unchanged | ports, pins, pin order, outline unchanged | same |
+| CI at most 45 minutes | 2,148 s (35.8 min), 19 steps passed | | | CI of `7405577` |
+
+Sign-off runs: `signoff-a1e` (A, on `build/a1e`), `signoff-b1` (B), `signoff-c1` (C), each by the
+`signoff` command of this machine (1.6d) with `--record` (`runs/signoff.csv`). Run `full-a1e` is
+run `full-a1` (RTL `0372a3f`, flow of `a822b81` and `c6990c6` to detailed route) with its eco stage
+and finish redone by the flow of `1e84d99`; its stage times and peak memory are in
+`runs/full-a1.rst`, those of B and C in `runs/eco-revisions.rst`.
 
 ## What is closed and open
 
@@ -50,45 +58,64 @@ top-level bench, with resets of minimum length in every cycle of both ring trans
 benches; coverage; constraints for `func` and `shift`; the flow from synthesis to GDS with its own
 hooks for the frozen outline, macros, pins, grid, scan swap and stitching, setup repair at
 placement, the designed clock trees (`flow/clock_tree.tcl`, reviewed in the design review's
-"Clock tree plan"), an eco stage on the routed database, and a patch for the wire ends that the
+"Clock tree plan"), the post-route eco stage (flavour swaps, then new slew, clock and hold cells
+routed on their nets alone by `flow/eco_route.tcl`), and a patch for the wire ends that the
 DEF-to-GDS merge drops; the project's own sign-off scripts, each with a self-test that fails on a
-bad input; hand-off views by `make handoff` with their check (`doc/integration.rst`, figures of
-`eco5`); the closure slack report (`scripts/closure_slack.tcl`: leaf-loop stages and macro-read
-paths with the SRAM read scaled by the cells' SS-to-TT ratio of 1.387); and the two late changes as
-patches (`eco/rev_b.patch`, `eco/rev_c.patch`) with their benches and sign-off configurations
-(`signoff/pbch_eco1.toml`, `signoff/pbch_eco2.toml`).
+bad input; the late changes as patches (`eco/rev_b.patch`, `eco/rev_c.patch`) with their benches,
+applied to A's final database by `scripts/eco_patch.tcl` and proved equal to each revision's
+synthesized netlist; hand-off views by `make handoff` with their check (`doc/integration.rst`);
+the closure slack report (`scripts/closure_slack.tcl`).
 
 The RTL was frozen at `101ac97`; since then it has changed once, for the removals of `0372a3f`,
 whose reasons and checks are recorded in `runs/rtl-removals.rst`.
 
 Open:
 
-- The closure run `full-a1`: the complete sign-off run with `--record` on its GDS, and the own
-  checks. `signoff/pending` still lists the misses of `signoff-eco5`. Clock slew at
-  TT, the six slew pins and sign-off's own extraction are to be judged there.
-- The specification's insertion budget and the tree's placement estimate on M5 RC put the tree at
-  330 to 360 ps, while the routed tree reads 229 ps; the budget is to be redone with the routed
-  layers.
-- The post-route eco stage for new cells: `flow/eco_route.tcl` routes the new cells' nets in
-  windows of the routed database (40 buffers on `eco5`'s database: 86 nets with no router
-  violation in 30 minutes at 11.9 GB; 6 nets that the ECO did not change had to be rerouted around
-  new pins, and the other 157,479 are unchanged; `runs/eco-route.rst`). It is used by
-  `flow/eco_cells.tcl`, which is not part of the default flow, and has not run on `full-a1`.
-- Revisions B and C: `scripts/eco_patch.tcl` turns A's routed database into each revision's netlist
-  and proves it equal to that revision's synthesized netlist. On full-a1's detailed-routed database,
-  C adds 11 cells (3 flops on existing gate leaves and chains) and removes 1, and B adds 436
-  (one gate for each of 288 changed metric bits and shared saturation signals) and removes 76, which
-  misses the goal of at most 300 cells. Neither patched database is routed or timed. Still open:
-  the ECOs on A's signed-off database, their sign-off runs, hand-off views and
-  release 1.0. Late change 1 as specified makes a list whose metrics all reach full scale collapse
-  to the all-zero word, which passes the CRC (described in the revision B section that its patch
-  adds to the specification); this needs a decision before the change is approved.
-- Three mutants survive the draws of the current RTL (92 and 102 of `control`, and 110, which the
-  earlier runs set aside); none is shown to change an output, and no test catches them.
-- Detailed routing: the first pass of `full-a1` found 34,822 violations in 38 minutes (full-p4c:
-  45,164 in 54) and ended clean after 2 h 28 min (full-p4c: 2 h 50 min), but it still
-  peaked at 48.6 GB, and its M2 end-of-line keep-outs (12,903 in the first pass) are not cured by the global
-  router's layer shares (`runs/full-a1.rst`).
+- Revision B misses setup at SS by 127.0 ps on 102 endpoints (`signoff-b1`). The patch
+  saturates the candidate word and then the path metric that the update selects from it, so A's
+  update logic now lies between two patched gates, with the patch's RVT inverter at the smallest
+  size driving 12 gates; A's leaf loop kept 140 ps, and the patch adds about 267 ps
+  (`runs/eco-revisions.rst`). Flavour swaps alone, which keep every wire, would not cover it by
+  estimate; larger cells or a patch that takes the overflow earlier need the changed nets routed
+  again (100 minutes for this window). No fix was tried.
+- Revision B's eco adds 327 cells against the goal of at most 300 added, resized or moved
+  (`signoff/pending`, `runs/eco-revisions.rst`). The change alters 288 register bits, so at least
+  288 cells must change; folding the overflow gates into the bits' gates would reach about 303 and
+  was not tried. One attempt was made, not three. With this row pending, revision B's verdict can
+  be SIGNOFF OPEN at best, and the release bars (`make release`) cannot pass, so release 1.0 is not
+  made.
+- Late change 1 as specified makes a list whose metrics all reach full scale collapse to the
+  all-zero word, which passes the CRC (described in the revision B section that its patch adds to
+  the specification). This needs a decision before the change is approved.
+- Setup closes at +3.6 ps at sign-off on A and C, not with the stated margin: the flow repairs to a
+  20 ps margin, global-route repair takes only the worst 5% of endpoints, and the eco stage's swaps
+  stop once nothing fails. The worst path (`u_dec.u_seq.op_stage_hot[5]` to
+  `u_dec.landing_b[221]`) lies outside the leaf loop, which keeps 127 ps or more.
+- `clk` misses the 300 ps build target by 9 ps (309.1 ps, limit 350 ps met). The specification's
+  insertion budget is a bound that lies 15 to 54 ps above the routed tree at every level.
+- Hold margin: the flow repairs hold to 20 ps at the tree and global-route stages. The global-route
+  estimate read -14.2 ps (SRAM inputs), the routed extraction -7.7 ps at one scan input, and the eco
+  stage's hold cells then closed it to +6.55 ps, which sign-off read as +6.55 ps at FF; the gap
+  between the flow's extraction and sign-off is below 0.1 ps, and the gap from the global-route
+  estimate to the extraction about 7 ps.
+- Run full-a1e comes from full-a1's detailed route, whose global-route database had its trunk rule
+  narrowed to minimum width by a script that is not committed, before detailed routing. The
+  committed tree stage now creates that rule directly, so `make signoff` from a clean checkout
+  builds the same flow, but it has not been run end to end as one command on this RTL; its stages
+  were run one by one (records in `runs/`).
+- Detailed routing of the whole design takes 2 h 28 min at 48.6 GB, the machine's whole memory;
+  the cause of its M2 end-of-line keep-outs (12,903 in the first pass of full-a1) is not found.
+- The eco route is slow on dense windows: revision B's 647 nets in one 5,008 um2 window took 100
+  minutes and 11 GB, and its second round rerouted three kept nets, one of them a clock leaf net
+  (`runs/eco-revisions.rst`).
+- Three mutants survive the draws of the current RTL (92 and 102 of `control`, and 110); none is
+  shown to change an output, and no test catches them (control mutants 85%).
+- Revision A's eco stage renamed 1,234 clock tree nets that bore their driver's name; every clock
+  figure of full-a1 read before that (own check 202.0 to 228.7 ps, hold +11.0 ps) lacked the
+  tree's wires and is superseded (`runs/full-a1.rst`).
+- Not in CI, for their length: the own checks' self-test (stock flow on a small block, 13 cases,
+  passed on `1e84d99`), the eco route self-test and the eco patch self-test (its small cases, and
+  its whole-design part of 27 minutes).
 
 ## Building and testing
 
@@ -101,32 +128,30 @@ by side once the database is written.
 | step | contents | time (s) |
 |---|---|---|
 | `tools` | `scripts/check_tools.sh` | 1 |
-| `model` | the reference model's self-test | 7 |
-| `cases` | `make check-cases` | 14 |
-| `units` | `make unit` | 167 |
-| `fourstate` | self-test of the four-state simulation | 32 |
+| `model` | the reference model's self-test | 6 |
+| `cases` | `make check-cases` | 9 |
+| `units` | `make unit` | 123 |
+| `fourstate` | self-test of the four-state simulation | 34 |
 | `scan_shift_selftest` | self-test of the scan shift simulation | 18 |
-| `gds_patch_selftest` | self-test of the GDS wire patch | 3 |
-| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 122 * |
-| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 18 * |
-| `handoff_selftest` | self-test of the hand-off view check | 2 * |
-| `closure_slack_selftest` | self-test of the closure slack report | 12 * |
-| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 324 and 215 * |
-| `global_place` | synthesis 1,277 (Yosys 1,235, of which ABC 502), floorplan 122, ORFS 3_1 to 3_3 300 | 1,720 |
-| `function` | `signoff run --only lock,design,bench,coverage,mutants` (bench and coverage 637, mutants 1,916) | 1,921 |
-| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 282 |
-| `early` | `signoff run --early` on the global placement | 379 |
-| `floorplan` | `make check-floorplan`: outline, utilization, macros, pins, scan chains | 7 |
-| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 36 |
-| whole run | | 2,100 |
+| `gds_patch_selftest` | self-test of the GDS wire patch | 2 |
+| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 66 |
+| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 15 |
+| `handoff_selftest` | self-test of the hand-off view check | 2 |
+| `closure_slack_selftest` | self-test of the closure slack report | 12 |
+| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 191 and 102 |
+| `global_place` | synthesis, floorplan and ORFS 3_1 to 3_3 | 1,776 |
+| `function` | `signoff run --only lock,design,bench,coverage,mutants` | 1,216 |
+| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 371 |
+| `early` | `signoff run --early` on the global placement | 310 |
+| `floorplan` | `make check-floorplan`: outline, utilization, macros, pins, scan chains | 10 |
+| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 52 |
+| whole run | | 2,148 |
 
-Times marked * come from the clean-clone CI run of commit `4979a84` (19 passed, 0 failed), which
-took 3,721 s in all with `NUM_CORES=2` and `CI_JOBS=2` beside a detailed route of 12 threads, so its
-global placement (3,098 s) and function checks (2,859 s) ran far slower than the figures here. The
-other times are those of the CI run of commit `7921b59` on a clean clone, with `NUM_CORES=4` for
-the flow and `CI_JOBS=2` for the sign-off runs while other jobs shared the machine. The defaults
-are 8 and 6. The earlier CI, which ran the short steps first and the flow through detailed
-placement, took 4,780 s.
+The times are those of the CI run of commit `7405577` on a clean clone with an empty HOME (19
+passed, 0 failed, 2,148 s), with `NUM_CORES=6` for the flow and `CI_JOBS=4` for the sign-off runs,
+while two sign-off runs and a hand-off view build shared the machine. The defaults are 8 and 6.
+The short steps and the function checks run beside synthesis and global placement, so the whole
+run is about the global placement and the three placement checks after it.
 
 CI places without the timing-driven and routability-driven modes (`GPL_TIMING_DRIVEN=0
 GPL_ROUTABILITY_DRIVEN=0` on its command line, while `flow/config.mk` keeps both on). These
@@ -144,17 +169,25 @@ since it judges constraints and taps and leaves legal placement and slack to the
 (`signoff help early`). It does need the scan ports, which are stitched at the end of global
 placement.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (`synth`, `floorplan`, `place`,
-`cts`, `route`, which ends with the eco stage, and `finish`, whose GDS gets the database's wire
-ends that the flow's DEF-to-GDS merge drops drawn back in by `scripts/gds_wire_patch.py`), runs `signoff run
-signoff/pbch.toml` in both modes at every corner, and then `scripts/own_checks.sh`: starting and
-final utilization, SLVT share, clock insertion and skew, the scan shift simulation of the final
-netlist and the four-state reset simulation. It takes several hours. The stages have targets of
-their own, as do the own checks (`check-utilization-start`, `check-utilization`, `check-slvt`,
-`check-clock-tree`, `scan-shift`, `fourstate`) and their self-tests. Other targets:
-`make bench`, `make mutants`, `make cases`, `make power-sources` (bump feed points for the drop
-analysis, from the floorplan), `make picture`, `make ir-macro`.
-
+`make signoff` rebuilds everything from a clean checkout. For revision A (`make signoff-a`) it
+runs the flow to GDS (`synth`, `floorplan`, `place`, `cts`, `route`, which ends with the eco stage
+and its new cells, and `finish`, whose GDS gets the database's wire ends that the flow's
+DEF-to-GDS merge drops drawn back in by `scripts/gds_wire_patch.py`), then `signoff run
+signoff/pbch.toml` in both modes at every corner with `--record`, and then `scripts/own_checks.sh`:
+starting and final utilization, SLVT share, clock insertion and skew, the scan shift simulation of
+the final netlist through every chain and the four-state reset simulation. For revisions B and C
+it then runs, each in a copy of the sources with its patch (`eco/eco.mk`): the revision's
+synthesis (`synth-rev-b`), the functional eco on A's final database and the revision's GDS
+(`layout-rev-b`), and its sign-off run (`signoff/pbch_eco1.toml` or `pbch_eco2.toml`, with A's
+final database as the `[frozen]` start) and own checks (`signoff-rev-b`); likewise for C. It takes
+several hours: A's flow about 5 hours with detailed routing at 48 GB, each revision about 1 to
+2.5 hours, and each sign-off run about 70 minutes alone. `make release` runs the release bars on
+the three configurations. The stages have targets of their own, as do the own checks
+(`check-utilization-start`, `check-utilization`, `check-slvt`, `check-clock-tree`, `scan-shift`,
+`fourstate`) and their self-tests. Other targets: `make bench`, `make mutants`, `make cases`,
+`make power-sources` (bump feed points for the drop analysis, from the floorplan), `make picture`,
+`make clock-levels` (arrival by level of the routed tree), `make ir-macro`, `make handoff` and
+`make handoff-figures` (hand-off views and the figures of `doc/integration.rst`).
 
 Tools that the project needs, all as installed on the `chip` machine: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
