@@ -180,8 +180,8 @@ it then runs, each in a copy of the sources with its patch (`eco/eco.mk`): the r
 synthesis (`synth-rev-b`), the functional eco on A's final database and the revision's GDS
 (`layout-rev-b`), and its sign-off run (`signoff/pbch_eco1.toml` or `pbch_eco2.toml`, with A's
 final database as the `[frozen]` start) and own checks (`signoff-rev-b`); likewise for C. It takes
-several hours: A's flow about 5 hours with detailed routing at 48 GB, each revision about 1 to
-2.5 hours, and each sign-off run about 70 minutes alone. `make release` runs the release bars on
+several hours: A's flow about 6 hours with detailed routing at 48 GB, each revision about 1 to
+3 hours, and each sign-off run about 70 minutes alone. `make release` runs the release bars on
 the three configurations. The stages have targets of their own, as do the own checks
 (`check-utilization-start`, `check-utilization`, `check-slvt`, `check-clock-tree`, `scan-shift`,
 `fourstate`) and their self-tests. Other targets: `make bench`, `make mutants`, `make cases`,
