@@ -230,6 +230,69 @@ to the first synchronizer stage.
      - none
      - none
      - none
+   * - B
+     - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
+     - ``clk``
+     - 226.9
+     - 129.6
+     - 74.4
+     - 171.4
+     - 146.1
+     - 139.1
+   * - B
+     - ``res_ready``
+     - ``clk``
+     - 73.3
+     - 38.8
+     - 18.0
+     - 165.5
+     - 140.5
+     - 128.7
+   * - B
+     - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - ``ring_clk``
+     - 320.6
+     - 226.2
+     - 183.7
+     - 17.7
+     - 22.9
+     - 27.0
+   * - B
+     - ``scan_in[14:0]``
+     - ``clk``
+     - -25.6
+     - -10.5
+     - -10.3
+     - 205.6
+     - 164.7
+     - 146.8
+   * - B
+     - ``scan_in[15]``
+     - ``ring_clk``
+     - 56.6
+     - 52.5
+     - 46.6
+     - -17.3
+     - -23.3
+     - -21.1
+   * - B
+     - ``rst_n``
+     - ``clk``
+     - -190.1
+     - -159.6
+     - -143.4
+     - none
+     - none
+     - none
+   * - B
+     - ``ring_rst_n``
+     - ``ring_clk``
+     - -53.9
+     - -44.4
+     - -38.5
+     - none
+     - none
+     - none
    * - C
      - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
      - ``clk``
@@ -328,6 +391,36 @@ to the first synchronizer stage.
      - 407.7
      - 357.5
    * - A
+     - ``scan_out[15]``
+     - ``ring_clk``
+     - 241.3
+     - 193.4
+     - 167.7
+   * - B
+     - ``tone_tready``
+     - ``clk``
+     - 489.8
+     - 382.5
+     - 322.8
+   * - B
+     - ``res_data``, ``res_valid``
+     - ``clk``
+     - 633.8
+     - 469.7
+     - 377.6
+   * - B
+     - ``ring_so``
+     - ``ring_clk``
+     - 208.6
+     - 151.0
+     - 119.2
+   * - B
+     - ``scan_out[14:0]``
+     - ``clk``
+     - 502.0
+     - 407.7
+     - 357.6
+   * - B
      - ``scan_out[15]``
      - ``ring_clk``
      - 241.3
@@ -455,6 +548,54 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 60.2
      - 66.9
      - 74.0
+   * - B
+     - eco-b1
+     - ``clk``
+     - SS
+     - 14,044
+     - 263.3
+     - 285.7
+     - 309.1
+   * - B
+     - eco-b1
+     - ``clk``
+     - TT
+     - 14,044
+     - 208.4
+     - 225.8
+     - 242.0
+   * - B
+     - eco-b1
+     - ``clk``
+     - FF
+     - 14,044
+     - 179.2
+     - 195.2
+     - 212.1
+   * - B
+     - eco-b1
+     - ``ring_clk``
+     - SS
+     - 425
+     - 95.9
+     - 105.6
+     - 116.5
+   * - B
+     - eco-b1
+     - ``ring_clk``
+     - TT
+     - 425
+     - 72.4
+     - 80.1
+     - 88.5
+   * - B
+     - eco-b1
+     - ``ring_clk``
+     - FF
+     - 425
+     - 60.2
+     - 66.9
+     - 74.0
    * - C
      - eco-c1
      - ``clk``
@@ -551,6 +692,34 @@ Cells are counted without fillers, decaps, taps and macros.
      - 100.00
      - 19,798.1
      - 100.00
+   * - B
+     - eco-b1
+     - LVT
+     - 23,964
+     - 15.87
+     - 6,178.3
+     - 31.16
+   * - B
+     - eco-b1
+     - RVT
+     - 111,748
+     - 74.01
+     - 11,563.2
+     - 58.32
+   * - B
+     - eco-b1
+     - SLVT
+     - 15,282
+     - 10.12
+     - 2,084.0
+     - 10.51
+   * - B
+     - eco-b1
+     - all
+     - 150,994
+     - 100.00
+     - 19,825.5
+     - 100.00
    * - C
      - eco-c1
      - LVT
@@ -642,6 +811,17 @@ figure is an estimate (see Estimates). Leakage is part of the other columns.
      - 1.73
      - 28,447.5
      - 1,641
+   * - B
+     - signoff-b1
+     - ``test=workload``, ``func``, TT
+     - 57.60
+     - 4.96
+     - 2.63
+     - 4.79
+     - 45.23
+     - 1.73
+     - 28,447.5
+     - 1,639
    * - C
      - signoff-c1
      - ``test=workload``, ``func``, TT
@@ -678,6 +858,18 @@ block, 144 for ``VDD`` and 99 for ``VSS``, with the workload's currents at TT. T
      - ``u_llr1.u_macro``
    * - A
      - signoff-a1e
+     - VSS
+     - 1.31
+     - 9.16
+     - ``clktree_clk_r0_7_m0_leaf0``
+   * - B
+     - signoff-b1
+     - VDD
+     - 0.98
+     - 6.83
+     - ``u_llr1.u_macro``
+   * - B
+     - signoff-b1
      - VSS
      - 1.31
      - 9.16
