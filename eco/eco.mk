@@ -10,6 +10,7 @@ ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
 eco_log = > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 
 .PHONY: rev-a rev-b rev-c bench-rev-a bench-rev-b bench-rev-c synth-rev-b synth-rev-c layout-rev-b layout-rev-c \
+	eco-timing-rev-b eco-timing-rev-c layout-finish-rev-b layout-finish-rev-c \
 	signoff-rev-b signoff-rev-c release-rev-b release-rev-c
 
 # source copies: tracked files of HEAD, the eco configurations as they stand, then the patch
@@ -80,11 +81,30 @@ layout-rev-b layout-rev-c: layout-rev-%:
 	  ECO_SCAN_CHAINS_OUT=$(call rev_results,$*)/scan_chains.json \
 	  openroad -exit -no_splash -threads 1 scripts/eco_patch.tcl $(call eco_log,$(call rev_work,$*)/eco/patch.log)
 	$(call rev_time,$*,eco_route) env ECO_ROUTE_RUN_IN=$(call rev_work,$*)/eco/patched.odb \
-	  ECO_ROUTE_RUN_OUT=$(call rev_results,$*)/6_1_fill.odb RESULTS_DIR=$(call rev_work,$*)/eco \
+	  ECO_ROUTE_RUN_OUT=$(call rev_results,$*)/6_1_eco_routed.odb RESULTS_DIR=$(call rev_work,$*)/eco \
 	  REPORTS_DIR=$(call rev_work,$*)/reports/asap7/pbch/base OPENROAD_EXE=$$(command -v openroad) \
 	  NUM_CORES=$(NUM_CORES) openroad -exit -no_splash -threads 1 scripts/eco_route_run.tcl \
 	  $(call eco_log,$(call rev_work,$*)/eco/route.log)
 	cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(call rev_results,$*)/6_1_fill.sdc
+	$(MAKE) --no-print-directory eco-timing-rev-$* layout-finish-rev-$*
+
+# timing stage of a revision: revision A's post-route eco swaps (flow/eco.tcl) on the eco-routed
+# database, to ECO_SETUP_MARGIN ps of setup slack at SS, the eco's own cells first; the flow's 'run' target pipes its log, so
+# the stage passes only when its database and closing line are written
+ECO_SETUP_MARGIN ?= 5
+eco-timing-rev-b eco-timing-rev-c: eco-timing-rev-%:
+	test -s $(call rev_results,$*)/6_1_eco_routed.odb
+	rm -f $(call rev_results,$*)/6_1_eco_timing.odb $(call rev_results,$*)/6_1_fill.odb
+	$(call rev_time,$*,eco_timing) env ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAP_FIRST='eco_$*_*' \
+	  $(call rev_orfs,$*) run RUN_SCRIPT=$(call rev_work,$*)/src/scripts/eco_timing_run.tcl RUN_LOG_NAME_STEM=6_eco_timing \
+	  $(call eco_log,$(call rev_work,$*)/eco/timing.log)
+	grep -q "^eco_timing: wrote 6_1_eco_timing.odb" $(call rev_work,$*)/eco/timing.log
+	test -s $(call rev_results,$*)/6_1_eco_timing.odb
+	mv $(call rev_results,$*)/6_1_eco_timing.odb $(call rev_results,$*)/6_1_fill.odb
+	grep "^eco: " $(call rev_work,$*)/eco/timing.log
+
+layout-finish-rev-b layout-finish-rev-c: layout-finish-rev-%:
+	test -s $(call rev_results,$*)/6_1_fill.odb
 	$(call rev_time,$*,final_report) $(call rev_orfs,$*) do-6_report $(call eco_log,$(call rev_work,$*)/eco/report.log)
 	$(call rev_time,$*,gds) $(call rev_orfs,$*) do-gds $(call eco_log,$(call rev_work,$*)/eco/gds.log)
 	$(MAKE) --no-print-directory gds-patch FLOW_BUILD=$(call rev_work,$*)

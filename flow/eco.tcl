@@ -192,9 +192,29 @@ proc eco_swap {name steps} {
   return 1
 }
 
-# setup: faster cells on the failing paths
+# setup: faster cells on the paths below the margin (ECO_SETUP_MARGIN, ps; 0 unless set)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+
+# a late change's own cells (names matching ECO_SWAP_FIRST) are swapped ahead of the others,
+# because they count as changed already
+if {[info exists ::env(ECO_SWAP_FIRST)] && $::env(ECO_SWAP_FIRST) ne ""} {
+  for {set round 0} {$round < 6} {incr round} {
+    set cells [eco_path_cells max $setup_margin]
+    set swapped 0
+    foreach name [dict keys $cells] {
+      if {[string match $::env(ECO_SWAP_FIRST) $name]} {
+        incr swapped [eco_swap $name $faster]
+      }
+    }
+    utl::report "eco: setup round $round of $::env(ECO_SWAP_FIRST), [dict size $cells] cells on failing paths, $swapped faster"
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
 for {set round 0} {$round < 6} {incr round} {
-  set cells [eco_path_cells max]
+  set cells [eco_path_cells max $setup_margin]
   set swapped 0
   foreach name [dict keys $cells] {
     incr swapped [eco_swap $name $faster]
@@ -275,7 +295,7 @@ for {set round 0} {$round < 8} {incr round} {
 
 # setup again, where the hold swaps added up: faster cells, but none that hold took slower
 for {set round 0} {$round < 4} {incr round} {
-  set cells [eco_path_cells max]
+  set cells [eco_path_cells max $setup_margin]
   set swapped 0
   foreach name [dict keys $cells] {
     if {![dict exists $held_slow $name]} {
@@ -301,6 +321,11 @@ report_worst_slack -min
 report_tns
 
 write_db [file join $::env(RESULTS_DIR) 5_3_eco_swapped.odb]
+# a late change's timing stage (scripts/eco_timing_run.tcl) takes the swaps alone: its grid and
+# clock tree are revision A's and stay as they are
+if {[info exists ::env(PBCH_ECO_SWAPS_ONLY)] && $::env(PBCH_ECO_SWAPS_ONLY)} {
+  return
+}
 # what the swaps could not mend takes new cells and a detailed route over the whole design
 # (flow/eco_cells.tcl), when PBCH_ECO_NEW_CELLS is 1. without it, the supply via stacks are
 # shortened here (flow/pdn_vias.tcl).

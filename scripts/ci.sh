@@ -93,6 +93,7 @@ step polar_walk tests/polar_walk/run.sh
 step rr_seed tests/rr_seed/run.sh
 step handoff_selftest make handoff-selftest
 step closure_slack_selftest tests/cases/closure_slack/selftest.sh
+step eco_timing_selftest tests/cases/eco_timing/selftest.sh
 step bench_rev_b make bench-rev-b ECO_BUILD=build/ci/eco
 step bench_rev_c make bench-rev-c ECO_BUILD=build/ci/eco
 collect global_place
