@@ -45,11 +45,11 @@ revision letter and the run that made them.
      - final database of run ``full-a1e``
      - signed off: run ``signoff-a1e``, SIGNOFF PASS; own checks pass
    * - B
-     - final database of run ``eco-b1``: A's final database with the eco of late change 1
-     - not signed off: run ``signoff-b1`` misses setup at SS by 127.0 ps on 102 endpoints of the leaf loop, and its eco adds 327 cells against 300; own checks pass
+     - final database of run ``eco-b2``: A's final database with the eco of late change 1 and the late changes' timing stage
+     - not signed off: run ``signoff-b3`` gives SIGNOFF OPEN, every check passing (setup +5.4 ps at SS), with the goal of at most 300 cells changed open at 437 (327 added, 110 resized); own checks pass
    * - C
-     - final database of run ``eco-c1``: A's final database with the eco of late change 2
-     - signed off: run ``signoff-c1``, SIGNOFF PASS; own checks pass
+     - final database of run ``eco-c2``: A's final database with the eco of late change 2 and the late changes' timing stage
+     - signed off: run ``signoff-c2``, SIGNOFF PASS; own checks pass
 
 Views
 =====
@@ -549,7 +549,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 66.9
      - 74.0
    * - B
-     - eco-b1
+     - eco-b2
      - ``clk``
      - SS
      - 14,044
@@ -557,7 +557,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 285.7
      - 309.1
    * - B
-     - eco-b1
+     - eco-b2
      - ``clk``
      - TT
      - 14,044
@@ -565,7 +565,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 225.8
      - 242.0
    * - B
-     - eco-b1
+     - eco-b2
      - ``clk``
      - FF
      - 14,044
@@ -573,7 +573,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 195.2
      - 212.1
    * - B
-     - eco-b1
+     - eco-b2
      - ``ring_clk``
      - SS
      - 425
@@ -581,7 +581,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 105.6
      - 116.5
    * - B
-     - eco-b1
+     - eco-b2
      - ``ring_clk``
      - TT
      - 425
@@ -589,7 +589,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 80.1
      - 88.5
    * - B
-     - eco-b1
+     - eco-b2
      - ``ring_clk``
      - FF
      - 425
@@ -597,7 +597,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 66.9
      - 74.0
    * - C
-     - eco-c1
+     - eco-c2
      - ``clk``
      - SS
      - 14,046
@@ -605,7 +605,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 285.7
      - 309.1
    * - C
-     - eco-c1
+     - eco-c2
      - ``clk``
      - TT
      - 14,046
@@ -613,7 +613,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 225.8
      - 242.0
    * - C
-     - eco-c1
+     - eco-c2
      - ``clk``
      - FF
      - 14,046
@@ -621,7 +621,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 195.1
      - 212.1
    * - C
-     - eco-c1
+     - eco-c2
      - ``ring_clk``
      - SS
      - 426
@@ -629,7 +629,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 105.8
      - 117.6
    * - C
-     - eco-c1
+     - eco-c2
      - ``ring_clk``
      - TT
      - 426
@@ -637,7 +637,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 80.2
      - 89.3
    * - C
-     - eco-c1
+     - eco-c2
      - ``ring_clk``
      - FF
      - 426
@@ -693,56 +693,56 @@ Cells are counted without fillers, decaps, taps and macros.
      - 19,798.1
      - 100.00
    * - B
-     - eco-b1
+     - eco-b2
      - LVT
-     - 23,964
-     - 15.87
-     - 6,178.3
-     - 31.16
+     - 24,128
+     - 15.98
+     - 6,191.2
+     - 31.23
    * - B
-     - eco-b1
+     - eco-b2
      - RVT
-     - 111,748
-     - 74.01
-     - 11,563.2
-     - 58.32
+     - 111,483
+     - 73.83
+     - 11,538.7
+     - 58.20
    * - B
-     - eco-b1
+     - eco-b2
      - SLVT
-     - 15,282
-     - 10.12
-     - 2,084.0
-     - 10.51
+     - 15,383
+     - 10.19
+     - 2,095.6
+     - 10.57
    * - B
-     - eco-b1
+     - eco-b2
      - all
      - 150,994
      - 100.00
      - 19,825.5
      - 100.00
    * - C
-     - eco-c1
+     - eco-c2
      - LVT
-     - 23,976
+     - 23,980
      - 15.91
      - 6,180.1
      - 31.21
    * - C
-     - eco-c1
+     - eco-c2
      - RVT
-     - 111,429
-     - 73.95
-     - 11,535.8
+     - 111,421
+     - 73.94
+     - 11,535.0
      - 58.26
    * - C
-     - eco-c1
+     - eco-c2
      - SLVT
-     - 15,282
+     - 15,286
      - 10.14
-     - 2,084.0
+     - 2,084.8
      - 10.53
    * - C
-     - eco-c1
+     - eco-c2
      - all
      - 150,687
      - 100.00
@@ -812,7 +812,7 @@ figure is an estimate (see Estimates). Leakage is part of the other columns.
      - 28,447.5
      - 1,641
    * - B
-     - signoff-b1
+     - signoff-b2
      - ``test=workload``, ``func``, TT
      - 57.60
      - 4.96
@@ -823,7 +823,7 @@ figure is an estimate (see Estimates). Leakage is part of the other columns.
      - 28,447.5
      - 1,639
    * - C
-     - signoff-c1
+     - signoff-c2
      - ``test=workload``, ``func``, TT
      - 57.69
      - 4.96
@@ -863,25 +863,25 @@ block, 144 for ``VDD`` and 99 for ``VSS``, with the workload's currents at TT. T
      - 9.16
      - ``clktree_clk_r0_7_m0_leaf0``
    * - B
-     - signoff-b1
+     - signoff-b2
      - VDD
      - 0.98
      - 6.83
      - ``u_llr1.u_macro``
    * - B
-     - signoff-b1
+     - signoff-b2
      - VSS
      - 1.31
      - 9.16
      - ``clktree_clk_r0_7_m0_leaf0``
    * - C
-     - signoff-c1
+     - signoff-c2
      - VDD
      - 0.98
      - 6.83
      - ``u_llr1.u_macro``
    * - C
-     - signoff-c1
+     - signoff-c2
      - VSS
      - 1.31
      - 9.16

@@ -1,5 +1,5 @@
-Late changes on the base revision's final database (eco-c1, eco-b1)
-==================================================================
+Late changes on the base revision's final database (eco-c1, eco-b1, eco-b2, eco-c2)
+==================================================================================
 
 Revisions B and C are each revision A's final database (run full-a1e, ``build/a1e``) with its own
 functional eco, made by ``make layout-rev-b`` and ``make layout-rev-c`` of ``d0f414d``
@@ -122,19 +122,127 @@ first round ended with 3 markers against kept wires, and the second round routed
 with those three nets, one of them a clock leaf net, whose wires then changed. Peak memory of the
 window's session was about 11 GB.
 
+Timing stage of the late changes (eco-b2, eco-c2)
+-------------------------------------------------
+
+Revision B's setup miss is closed by a stage that ``make layout-rev-X`` now runs between the eco
+route and the final report (``bb78f64``): revision A's post-route eco, ``flow/eco.tcl``, with its
+flavour swaps alone (``scripts/eco_timing_run.tcl``, ``make eco-timing-rev-X``). The three flavours
+of a cell share footprint and pins, so no wire, place, supply shape or clock tree cell changes, and
+no routing is needed. The stage extracts the eco-routed database, times it at SS and FF, and swaps
+to faster flavours the cells of every path within 5 ps of failing setup, the eco's own cells first
+(they count as changed already), then revision A's. Its hold rounds would slow cells on paths
+within 3 ps of failing hold, and found none.
+
+The stage times the routed constraints of revision A (``6_1_fill.sdc``) without the leaf loop's
+implementation bound (80 ps inside the period), because late change 1 is what that reserve was
+kept for. The first run on B kept the bound: it read -242.0 ps before the swaps, swapped 958
+cells, and still ended at -110.4 ps against the bound, so it was discarded and the stage now removes
+the bound and fails when it does not find exactly that one (``tests/cases/eco_timing``). The second
+run swapped any cell of the failing paths in one order: 421 swaps to +5.6 ps. The third, kept as
+eco-b2, takes the eco's own cells first:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -127.01
+   worst slack min 6.55
+   eco: setup round 0 of eco_b_*, 591 cells on failing paths, 169 faster
+   eco: setup round 1 of eco_b_*, 350 cells on failing paths, 73 faster
+   eco: setup round 2 of eco_b_*, 314 cells on failing paths, 2 faster
+   eco: setup round 3 of eco_b_*, 306 cells on failing paths, 0 faster
+   eco: setup round 0, 306 cells on failing paths, 105 faster
+   eco: setup round 1, 100 cells on failing paths, 16 faster
+   eco: setup round 2, 44 cells on failing paths, 1 faster
+   eco: hold round 0, 0 paths within 3 ps, 0 cells slower
+   eco: after
+   worst slack max 5.39
+   worst slack min 6.55
+
+The stage's own reading before the swaps (-127.01 ps) equals sign-off's figure of eco-b1, and its
+reading after them (+5.39 ps) equals sign-off's of eco-b2. Sign-off counts 110 of revision A's cells
+resized. The worst path is still the one of eco-b1, now in SLVT from the adder to the register.
+
+On revision C the same stage found the 15 cells of revision A's worst paths (+3.62 ps, outside the
+patch) within the margin and swapped 12 of them, to +24.43 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (eco-b2)
+     - elapsed
+     - peak memory
+   * - timing stage, extraction included (8 threads)
+     - 5 min 4 s
+     - 3.6 GB
+   * - final report
+     - 13 min 30 s
+     - 5.2 GB
+   * - GDS merge
+     - 32 s
+     - 1.2 GB
+
+Leaf loop of revision B before and after the stage (``scripts/closure_slack.tcl``, each final
+database with the flow's extraction, SS, ``func``):
+
+.. code-block:: text
+
+   stage              endpoints   A (full-a1e)   B (eco-b1)   B (eco-b2)
+   candidate update         288       140.4 ps     -127.0 ps       5.4 ps  u_dec.metric[0][15] from u_dec.g_pointer[1].pointer[4]
+   penalty sum               88       127.5 ps      127.5 ps     127.5 ps
+   pruning compare          120       284.7 ps      283.6 ps     283.6 ps
+
 The goal of at most 300 cells added, resized or moved
 -----------------------------------------------------
 
-Revision B adds 327 cells against the goal of 300. Its change alters the next state of 288
-register bits, each driven by a cell of its own, so at least 288 cells must be added or changed.
-The patch spends 39 more. Folding each word's AND into its bits' gates (AO31 in place of OR2 for
-the 12 AND3 words, AO21 with the inverter kept for the other 12) would remove 24 cells and reach
-303 by count; reaching 300 would need, in addition, the complement of each of the 12 inverted
-signals from a net that revision A already has. Neither was tried. The goal stays a miss with the
-figure of 327, in the pending list.
+Revision B adds 327 cells (eco-b1), and its timing stage resizes 110 more of revision A's cells
+(eco-b2): 437 against the goal of 300. Its change alters the next state of 288 register bits, each
+driven by a cell of its own, so at least 288 cells must be added or changed. The patch spends 39
+more. Folding each word's AND into its bits' gates (AO31 in place of OR2 for the 12 AND3 words,
+AO21 with the inverter kept for the other 12) would remove 24 cells and reach 303 by count; reaching
+300 would need, in addition, the complement of each of the 12 inverted signals from a net that
+revision A already has. Neither was tried.
+
+The 110 resized cells are revision A's metric update logic, which the patch left between the
+saturated candidate bit and the saturated metric bit. A patch that saturates the metric after that
+logic, with each word's overflow selected the way the update selects its candidate, would leave
+those cells in RVT with the slack they have in revision A, by estimate about 330 cells in all; it
+was not tried, because the eco route of its nets would take another 100 minutes or more. The goal
+stays a miss with the figure of 437, in the pending list.
 
 Sign-off runs and own checks
 ----------------------------
+
+``signoff-b3`` (``make signoff-rev-b`` of ``a7ea508``, 6 jobs) on eco-b2, with revision B's cases of
+``a7ea508``: SIGNOFF OPEN pbch_eco1, 27 passed, open: goals (437 cells), every figure of signoff-b2
+again except the mutants, now 100% (30 of 30 caught, control 85%). ``signoff-b2`` (6 jobs) on eco-b2 with the cases of ``bb78f64``: SIGNOFF OPEN
+pbch_eco1, 27 passed, open: goals (437 cells); setup +5.4 ps at SS, hold +6.6 ps at FF, 0 slew pins
+over (worst 278 ps at SS), clock slew 37.7 ps at TT, drop 1.31%, frozen: ports, pins, pin order,
+outline and clock tree unchanged with 327 cells added and 110 resized; mutants 86.7% (control
+85%), with mutants 5, 9, 15 and 31 surviving. Those four are caught in revision A by ``test=order``
+and ``test=offsets``; revision B's cases had lost that, because at LLR shift 13 the metrics of its
+CRC-fail cases all reach 4,095, and the paths then rank by index alone. The cases of ``a7ea508`` run
+``SSB_CRC_FAIL_LIST`` at shift 15 and take noise draws whose reported word changes under each of
+the four; each was run against the sign-off tool's mutated bench of signoff-b2 with ``+test=order``
+and failed, and the unmutated bench passed.
+
+``signoff-c2`` (``make signoff-rev-c`` of ``bb78f64``, 6 jobs) on eco-c2: SIGNOFF PASS pbch_eco2,
+28 passed; setup +24.4 ps at SS, hold +6.6 ps at FF, 0 slew pins over, clock slew 37.7 ps at TT,
+drop 1.31%, frozen: ports, pins, pin order and outline unchanged with 11 cells added and 12
+resized; mutants 100% (control 85%). Own checks of eco-b2 and eco-c2, run by the same commands:
+
+.. code-block:: text
+
+   revision  start    final    SLVT (cells)  clk latest / skew   ring_clk latest / skew  scan shift  four-state
+   B (b2)    45.55%   41.05%   10.19%        309.1 / 34.2 ps     116.5 / 13.7 ps         16 chains   pass
+   C (c2)    45.45%   40.99%   10.14%        309.1 / 34.2 ps     117.6 / 14.7 ps         16 chains   pass
+
+Items of each run are in ``runs/signoff-b2-items.csv``, ``runs/signoff-b3-items.csv`` and
+``runs/signoff-c2-items.csv``, and the last run of each configuration is its row in
+``runs/signoff.csv``.
+
+Earlier runs on eco-b1 and eco-c1
+---------------------------------
 
 ``signoff-c1`` (``make signoff-rev-c``, 5 jobs): SIGNOFF PASS pbch_eco2, 28 passed; setup +3.6 ps
 at SS, hold +6.6 ps at FF, 0 slew pins over, clock slew 37.7 ps at TT, drop 1.31%, frozen: ports,

@@ -360,3 +360,11 @@ Leaf loop and macro reads on the final database of full-a1e (``scripts/closure_s
 
 Every leaf-loop stage keeps more than its 80 ps. The macro-read slacks rest on the typical-only
 SRAM views and are estimates.
+
+Release bars (run release-a1e)
+------------------------------
+
+``signoff run signoff/pbch.toml --release`` on full-a1e's final database (tree of ``35ddc0d``, 6 jobs)
+gave ``SIGNOFF PASS pbch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``,
+with the same checks as signoff-a1e and the release bars on top (nothing pending, record within
+its bounds). It took 77 minutes beside other runs.

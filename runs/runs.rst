@@ -189,3 +189,27 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      - 0 from the router and the routing check; deck: no judged marker in the sampled windows
      - 19,825 (sign-off)
      - ``eco-revisions.rst``
+   * - eco-b2
+     - ``0372a3f`` with ``eco/rev_b.patch``
+     - 4
+     - revision B: eco-b1's eco-routed database with the late changes' timing stage (366 flavour swaps, 244 of them on its own cells; 110 of revision A's cells resized), final report, GDS and complete sign-off runs (``signoff-b2``, and ``signoff-b3`` with the cases of ``a7ea508``); figures from sign-off
+     - 137,106 (synthesis, sign-off count)
+     - +5.4
+     - 0
+     - +6.6
+     - 0
+     - 0 from the router and the routing check; deck: no judged marker in the sampled windows
+     - 19,825 (sign-off)
+     - ``eco-revisions.rst``
+   * - eco-c2
+     - ``0372a3f`` with ``eco/rev_c.patch``
+     - 4
+     - revision C: eco-c1's eco-routed database with the late changes' timing stage (12 of revision A's cells resized on A's worst paths), final report, GDS and a complete sign-off run (``signoff-c2``); figures from sign-off
+     - 136,470 (synthesis)
+     - +24.4
+     - 0
+     - +6.6
+     - 0
+     - 0 from the router and the routing check; deck: no judged marker in the sampled windows
+     - 19,800 (sign-off)
+     - ``eco-revisions.rst``

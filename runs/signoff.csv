@@ -24,14 +24,14 @@ pbch_eco2,bench_ssb_cycles,3564
 pbch_eco2,cell_area_um2,19799.8
 pbch_eco2,core_area_um2,58408.6
 pbch_eco2,die_area_um2,61600.5
-pbch_eco2,eco_cells_changed,11
+pbch_eco2,eco_cells_changed,23
 pbch_eco2,excepted_endpoints,688
 pbch_eco2,exceptions,18
 pbch_eco2,hold_slack_ns,0.006551
 pbch_eco2,max_delays_ns,1.25
 pbch_eco2,period_ns,1.25
-pbch_eco2,power_mw,57.694
-pbch_eco2,setup_slack_ns,0.003616
+pbch_eco2,power_mw,57.6943
+pbch_eco2,setup_slack_ns,0.024427
 pbch_eco2,ssb_cycles_to_budget,0.81
 pbch_eco2,synth_cells,136470
 pbch_eco2,timed_endpoints,62126
@@ -43,14 +43,14 @@ pbch_eco1,bench_ssb_cycles,3564
 pbch_eco1,cell_area_um2,19825.5
 pbch_eco1,core_area_um2,58408.6
 pbch_eco1,die_area_um2,61600.5
-pbch_eco1,eco_cells_changed,327
+pbch_eco1,eco_cells_changed,437
 pbch_eco1,excepted_endpoints,684
 pbch_eco1,exceptions,18
 pbch_eco1,hold_slack_ns,0.006552
 pbch_eco1,max_delays_ns,1.25
 pbch_eco1,period_ns,1.25
-pbch_eco1,power_mw,57.6028
-pbch_eco1,setup_slack_ns,-0.12701
+pbch_eco1,power_mw,57.6048
+pbch_eco1,setup_slack_ns,0.005388
 pbch_eco1,ssb_cycles_to_budget,0.81
 pbch_eco1,synth_cells,137106
 pbch_eco1,timed_endpoints,62114
