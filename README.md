@@ -15,40 +15,45 @@ Three revisions are built: A, the base; B, A with the path-metric saturation (la
 C, A with the second-hypothesis CRC flag in ring status bit 55 (late change 2). B and C are each a
 functional eco on A's final database (`eco/`, `runs/eco-revisions.rst`).
 
-**Status.** Revision A is signed off: its sign-off run `signoff-a1e` gives SIGNOFF PASS
-and every own check passes. Revision C is signed off too (`signoff-c1`, SIGNOFF PASS, own checks
-pass). Revision B is not signed off: its sign-off run `signoff-b1` gives SIGNOFF
-FAIL on setup at SS (-127.0 ps on 102 endpoints of the leaf loop's candidate update, which the
-patch lengthens by about 267 ps), and its eco adds 327 cells against the goal of 300. Release 1.0
-is therefore not made.
+**Status.** Revision A is signed off: its sign-off run `signoff-a1e` gives SIGNOFF PASS,
+every own check passes, and the release bars pass (`release-a1e`). Revision C is signed off
+(`signoff-c2`, SIGNOFF PASS, own checks pass). Revision B is not signed off: its sign-off run
+`signoff-b3` gives SIGNOFF OPEN, with every check passing and one goal open, since its eco adds or
+resizes 437 cells against the specification's 300 (327 added by the patch, and 110 of revision A's
+cells swapped to a faster flavour by the late changes' timing stage to close setup, which the patch
+alone missed by 127.0 ps in `signoff-b1`). Release 1.0 is the commit tagged `release-1.0`: A signed off
+with its release bars passing (`release-a1e`), C signed off (its release-bar run `release-c2` had
+not finished at this commit), and B as it stands, not signed off, with its one open goal.
 
 | target (specification) | A | B | C | run, commit |
 |---|---|---|---|---|
 | one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 (0.81 of the budget) | 3,564 | 3,564 | each sign-off run's bench, `0372a3f` and each patch |
-| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,106 by sign-off's count (125,153 logic cells) | 136,470 | full-a1, eco-b1, eco-c1 |
-| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.55% | as A (frozen); 45.45% | own checks of full-a1e, eco-b1, eco-c1 |
-| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +3.6 ps | -127.0 ps on 102 endpoints: **miss** | +3.6 ps | signoff-a1e, signoff-b1, signoff-c1 |
+| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,106 by sign-off's count (125,153 logic cells) | 136,470 (124,652 logic cells) | full-a1, signoff-b3, signoff-c2 |
+| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.55% | as A (frozen); 45.45% | own checks of full-a1e, eco-b2, eco-c2 |
+| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +3.6 ps | +5.4 ps | +24.4 ps | signoff-a1e, signoff-b3, signoff-c2 |
 | hold at every corner, both modes | +6.6 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | same |
 | slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 278 ps at SS) | 0 pins over (worst 278 ps) | 0 pins over (worst 278 ps) | same |
 | clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 274.8 to 309.1 ps, skew 34.2 ps | 309.1 ps latest, skew 34.2 ps | 309.1 ps latest, skew 34.2 ps | own clock check on each final database and extraction |
 | ring_clk, same limits | 116.5 ps latest, skew 13.7 ps | 116.5 ps latest, skew 13.7 ps | 117.6 ps latest, skew 14.7 ps | same |
 | clock slew at most 60 ps at TT; port skew | 37.7 ps; clk port skew 12.3 ps against 62.5 | 37.7 ps; 12.4 ps | 37.7 ps; 12.3 ps | each sign-off run |
-| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 140.4, penalty sum 127.5, pruning compare 284.7 ps | -127.0, 127.5, 283.6 ps: **miss** | not measured | `scripts/closure_slack.tcl` on each final database (flow's extraction) |
+| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 140.4, penalty sum 127.5, pruning compare 284.7 ps | 5.4, 127.5, 283.6 ps (the change spends the reserve) | not measured | `scripts/closure_slack.tcl` on the final databases of full-a1e and eco-b2 (flow's extraction) |
 | layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 46,960 markers of 17 rules that stock blocks break too are not judged) | pass | pass | each sign-off run |
 | static drop at most 3% with the bump feed points | VSS 1.31%, VDD 0.98% | VSS 1.31%, VDD 0.98% | VSS 1.31%, VDD 0.98% | each sign-off run |
 | power on the workload (TT), no limit | 57.69 mW (SRAMs 45.23, an estimate) | 57.60 mW | 57.69 mW | each sign-off run |
-| coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | lines and branches 100%; mutants 86.7%, control 85% | same as A | each sign-off run |
-| final utilization at most 70% and SLVT share at most 32%, own checks | 40.99%; 10.14% of cells | 41.05%; 10.12% | 40.99%; 10.14% | own checks |
+| coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | lines and branches 100%; mutants 100%, control 85% | lines and branches 100%; mutants 100%, control 85% | each sign-off run |
+| final utilization at most 70% and SLVT share at most 32%, own checks | 40.99%; 10.14% of cells | 41.05%; 10.19% | 40.99%; 10.14% | own checks |
 | scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | 16 chains pass; pass | 16 chains pass; pass | own checks |
-| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 327 added, 0 resized, 0 moved: **miss** | 11 added, 0 resized, 0 moved | signoff-b1, signoff-c1 |
+| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 327 added, 110 resized, 0 moved (437): **miss** | 11 added, 12 resized, 0 moved (23) | signoff-b3, signoff-c2 |
 | macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline and clock tree unchanged | ports, pins, pin order, outline unchanged | same |
-| CI at most 45 minutes | 2,148 s (35.8 min), 19 steps passed | | | CI of `7405577` |
+| CI at most 45 minutes | 2,011 s (33.5 min), 20 steps passed | | | CI of `a7ea508` |
 
-Sign-off runs: `signoff-a1e` (A, on `build/a1e`), `signoff-b1` (B), `signoff-c1` (C), each by the
-`signoff` command of this machine (1.6d) with `--record` (`runs/signoff.csv`). Run `full-a1e` is
-run `full-a1` (RTL `0372a3f`, flow of `a822b81` and `c6990c6` to detailed route) with its eco stage
-and finish redone by the flow of `1e84d99`; its stage times and peak memory are in
-`runs/full-a1.rst`, those of B and C in `runs/eco-revisions.rst`.
+Sign-off runs: `signoff-a1e` (A, on `build/a1e`) and its release run `release-a1e`, `signoff-b3`
+(B) and `signoff-c2` (C), each by the `signoff` command of this machine (1.6d) with `--record`
+(`runs/signoff.csv`). Run `full-a1e` is run `full-a1` (RTL `0372a3f`, flow of `a822b81` and
+`c6990c6` to detailed route) with its eco stage and finish redone by the flow of `1e84d99`; its
+stage times and peak memory are in `runs/full-a1.rst`. Runs `eco-b2` and `eco-c2` are the eco
+routes of `eco-b1` and `eco-c1` with the late changes' timing stage and finish of `bb78f64`, and
+B's cases are those of `a7ea508`; their steps, times and memory are in `runs/eco-revisions.rst`.
 
 ## What is closed and open
 
@@ -63,7 +68,8 @@ routed on their nets alone by `flow/eco_route.tcl`), and a patch for the wire en
 DEF-to-GDS merge drops; the project's own sign-off scripts, each with a self-test that fails on a
 bad input; the late changes as patches (`eco/rev_b.patch`, `eco/rev_c.patch`) with their benches,
 applied to A's final database by `scripts/eco_patch.tcl` and proved equal to each revision's
-synthesized netlist; hand-off views by `make handoff` with their check (`doc/integration.rst`);
+synthesized netlist, with a timing stage of flavour swaps on the eco-routed database
+(`scripts/eco_timing_run.tcl`); hand-off views by `make handoff` with their check (`doc/integration.rst`);
 the closure slack report (`scripts/closure_slack.tcl`).
 
 The RTL was frozen at `101ac97`; since then it has changed once, for the removals of `0372a3f`,
@@ -71,26 +77,24 @@ whose reasons and checks are recorded in `runs/rtl-removals.rst`.
 
 Open:
 
-- Revision B misses setup at SS by 127.0 ps on 102 endpoints (`signoff-b1`). The patch
-  saturates the candidate word and then the path metric that the update selects from it, so A's
-  update logic now lies between two patched gates, with the patch's RVT inverter at the smallest
-  size driving 12 gates; A's leaf loop kept 140 ps, and the patch adds about 267 ps
-  (`runs/eco-revisions.rst`). Flavour swaps alone, which keep every wire, would not cover it by
-  estimate; larger cells or a patch that takes the overflow earlier need the changed nets routed
-  again (100 minutes for this window). No fix was tried.
-- Revision B's eco adds 327 cells against the goal of at most 300 added, resized or moved
-  (`signoff/pending`, `runs/eco-revisions.rst`). The change alters 288 register bits, so at least
-  288 cells must change; folding the overflow gates into the bits' gates would reach about 303 and
-  was not tried. One attempt was made, not three. With this row pending, revision B's verdict can
-  be SIGNOFF OPEN at best, and the release bars (`make release`) cannot pass, so release 1.0 is not
-  made.
+- Revision B's eco adds or resizes 437 cells against the specification's 300 (`signoff-b2`,
+  `signoff/pending`, `runs/eco-revisions.rst`). The change alters 288 register bits, so at least
+  288 cells must change, and the patch adds 327. It saturates the candidate word and then the path
+  metric that the update selects from it, so revision A's update logic lies between two patched
+  gates and the leaf loop lost 267 ps; the timing stage closed that with flavour swaps of 110 of
+  A's cells (setup from -127.0 ps in `signoff-b1` to +5.4 ps). A patch that saturates after the
+  update would leave those cells alone but still needs about 330 cells; it was not tried. Two
+  attempts were made, not three. With this row pending, revision B's verdict is SIGNOFF OPEN, and
+  its release bars cannot pass.
 - Late change 1 as specified makes a list whose metrics all reach full scale collapse to the
   all-zero word, which passes the CRC (described in the revision B section that its patch adds to
   the specification). This needs a decision before the change is approved.
-- Setup closes at +3.6 ps at sign-off on A and C, not with the stated margin: the flow repairs to a
+- Setup closes at +3.6 ps at sign-off on A, not with the stated margin: the flow repairs to a
   20 ps margin, global-route repair takes only the worst 5% of endpoints, and the eco stage's swaps
   stop once nothing fails. The worst path (`u_dec.u_seq.op_stage_hot[5]` to
-  `u_dec.landing_b[221]`) lies outside the leaf loop, which keeps 127 ps or more.
+  `u_dec.landing_b[221]`) lies outside the leaf loop, which keeps 127 ps or more. The late
+  changes' timing stage swaps to a 5 ps margin: C reads +24.4 ps after 12 swaps on these paths,
+  and B +5.4 ps on its patched leaf loop, with no margin beyond the stage's.
 - `clk` misses the 300 ps build target by 9 ps (309.1 ps, limit 350 ps met). The specification's
   insertion budget is a bound that lies 15 to 54 ps above the routed tree at every level.
 - Hold margin: the flow repairs hold to 20 ps at the tree and global-route stages. The global-route
@@ -129,27 +133,28 @@ by side once the database is written.
 |---|---|---|
 | `tools` | `scripts/check_tools.sh` | 1 |
 | `model` | the reference model's self-test | 6 |
-| `cases` | `make check-cases` | 9 |
-| `units` | `make unit` | 123 |
+| `cases` | `make check-cases` | 12 |
+| `units` | `make unit` | 122 |
 | `fourstate` | self-test of the four-state simulation | 34 |
-| `scan_shift_selftest` | self-test of the scan shift simulation | 18 |
-| `gds_patch_selftest` | self-test of the GDS wire patch | 2 |
-| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 66 |
-| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 15 |
+| `scan_shift_selftest` | self-test of the scan shift simulation | 16 |
+| `gds_patch_selftest` | self-test of the GDS wire patch | 3 |
+| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 65 |
+| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 11 |
 | `handoff_selftest` | self-test of the hand-off view check | 2 |
-| `closure_slack_selftest` | self-test of the closure slack report | 12 |
-| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 191 and 102 |
-| `global_place` | synthesis, floorplan and ORFS 3_1 to 3_3 | 1,776 |
-| `function` | `signoff run --only lock,design,bench,coverage,mutants` | 1,216 |
-| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 371 |
-| `early` | `signoff run --early` on the global placement | 310 |
+| `closure_slack_selftest` | self-test of the closure slack report | 7 |
+| `eco_timing_selftest` | the late changes' timing stage stops on routed constraints without the leaf loop's bound, or with one that names other registers | 0 |
+| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 160 and 93 |
+| `global_place` | synthesis, floorplan and ORFS 3_1 to 3_3 | 1,623 |
+| `function` | `signoff run --only lock,design,bench,coverage,mutants` | 1,134 |
+| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 388 |
+| `early` | `signoff run --early` on the global placement | 267 |
 | `floorplan` | `make check-floorplan`: outline, utilization, macros, pins, scan chains | 10 |
-| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 52 |
-| whole run | | 2,148 |
+| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 47 |
+| whole run | | 2,011 |
 
-The times are those of the CI run of commit `7405577` on a clean clone with an empty HOME (19
-passed, 0 failed, 2,148 s), with `NUM_CORES=6` for the flow and `CI_JOBS=4` for the sign-off runs,
-while two sign-off runs and a hand-off view build shared the machine. The defaults are 8 and 6.
+The times are those of the CI run of commit `a7ea508` on a clean clone with an empty HOME (20
+passed, 0 failed, 2,011 s), with `NUM_CORES=6` for the flow and `CI_JOBS=4` for the sign-off runs,
+while two sign-off runs shared the machine. The defaults are 8 and 6.
 The short steps and the function checks run beside synthesis and global placement, so the whole
 run is about the global placement and the three placement checks after it.
 
@@ -178,7 +183,7 @@ starting and final utilization, SLVT share, clock insertion and skew, the scan s
 the final netlist through every chain and the four-state reset simulation. For revisions B and C
 it then runs, each in a copy of the sources with its patch (`eco/eco.mk`): the revision's
 synthesis (`synth-rev-b`), the functional eco on A's final database and the revision's GDS
-(`layout-rev-b`), and its sign-off run (`signoff/pbch_eco1.toml` or `pbch_eco2.toml`, with A's
+(`layout-rev-b`, which ends with the timing stage, the final report and the GDS), and its sign-off run (`signoff/pbch_eco1.toml` or `pbch_eco2.toml`, with A's
 final database as the `[frozen]` start) and own checks (`signoff-rev-b`); likewise for C. It takes
 several hours: A's flow about 6 hours with detailed routing at 48 GB, each revision about 1 to
 3 hours, and each sign-off run about 70 minutes alone. `make release` runs the release bars on
