@@ -229,7 +229,8 @@ and failed, and the unmutated bench passed.
 ``signoff-c2`` (``make signoff-rev-c`` of ``bb78f64``, 6 jobs) on eco-c2: SIGNOFF PASS pbch_eco2,
 28 passed; setup +24.4 ps at SS, hold +6.6 ps at FF, 0 slew pins over, clock slew 37.7 ps at TT,
 drop 1.31%, frozen: ports, pins, pin order and outline unchanged with 11 cells added and 12
-resized; mutants 100% (control 85%). Own checks of eco-b2 and eco-c2, run by the same commands:
+resized; mutants 100% (control 85%). ``release-c2`` (``make release-rev-c``, 4 jobs, 113 minutes
+beside other runs): ``SIGNOFF PASS pbch_eco2: 29 passed`` with the release bars. Own checks of eco-b2 and eco-c2, run by the same commands:
 
 .. code-block:: text
 

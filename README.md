@@ -21,9 +21,9 @@ every own check passes, and the release bars pass (`release-a1e`). Revision C is
 `signoff-b3` gives SIGNOFF OPEN, with every check passing and one goal open, since its eco adds or
 resizes 437 cells against the specification's 300 (327 added by the patch, and 110 of revision A's
 cells swapped to a faster flavour by the late changes' timing stage to close setup, which the patch
-alone missed by 127.0 ps in `signoff-b1`). Release 1.0 is the commit tagged `release-1.0`: A signed off
-with its release bars passing (`release-a1e`), C signed off (its release-bar run `release-c2` had
-not finished at this commit), and B as it stands, not signed off, with its one open goal.
+alone missed by 127.0 ps in `signoff-b1`). Release 1.0 is the commit tagged `release-1.0`: A and C signed
+off with their release bars passing (`release-a1e`, `release-c2`), and B as it stands, not signed
+off, with its one open goal.
 
 | target (specification) | A | B | C | run, commit |
 |---|---|---|---|---|
@@ -48,7 +48,7 @@ not finished at this commit), and B as it stands, not signed off, with its one o
 | CI at most 45 minutes | 2,011 s (33.5 min), 20 steps passed | | | CI of `a7ea508` |
 
 Sign-off runs: `signoff-a1e` (A, on `build/a1e`) and its release run `release-a1e`, `signoff-b3`
-(B) and `signoff-c2` (C), each by the `signoff` command of this machine (1.6d) with `--record`
+(B), and `signoff-c2` (C) and its release run `release-c2`, each by the `signoff` command of this machine (1.6d) with `--record`
 (`runs/signoff.csv`). Run `full-a1e` is run `full-a1` (RTL `0372a3f`, flow of `a822b81` and
 `c6990c6` to detailed route) with its eco stage and finish redone by the flow of `1e84d99`; its
 stage times and peak memory are in `runs/full-a1.rst`. Runs `eco-b2` and `eco-c2` are the eco
