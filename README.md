@@ -21,7 +21,7 @@ every own check passes, and the release bars pass (`release-a1e`). Revision C is
 `signoff-b3` gives SIGNOFF OPEN, with every check passing and one goal open, since its eco adds or
 resizes 437 cells against the specification's 300 (327 added by the patch, and 110 of revision A's
 cells swapped to a faster flavour by the late changes' timing stage to close setup, which the patch
-alone missed by 127.0 ps in `signoff-b1`). Release 1.0 is the commit tagged `release-1.0`: A and C signed
+alone missed by 127.0 ps in `signoff-b1`). Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed
 off with their release bars passing (`release-a1e`, `release-c2`), and B as it stands, not signed
 off, with its one open goal.
 
