@@ -10,7 +10,7 @@ ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
 eco_log = > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 
 .PHONY: rev-a rev-b rev-c bench-rev-a bench-rev-b bench-rev-c synth-rev-b synth-rev-c layout-rev-b layout-rev-c \
-	eco-timing-rev-b eco-timing-rev-c layout-finish-rev-b layout-finish-rev-c \
+	edits-rev-b eco-timing-rev-b eco-timing-rev-c layout-finish-rev-b layout-finish-rev-c \
 	signoff-rev-b signoff-rev-c release-rev-b release-rev-c
 
 # source copies: tracked files of HEAD, the eco configurations as they stand, then the patch
@@ -69,33 +69,61 @@ rev_time = /usr/bin/time -a -o $(call rev_work,$(1))/steps.txt -f "$(2): %e s, %
 synth-rev-b synth-rev-c: synth-rev-%: rev-%
 	$(call rev_time,$*,synth) $(call rev_orfs,$*) synth $(call eco_log,$(call rev_work,$*)/synth.log)
 
+# revision B's edits are written for A's netlist by scripts/eco_saturation_edits.py, which puts
+# the saturation on the nets where A forms the sums; revision C's come from the difference of the
+# two netlists (scripts/eco_patch_diff.py). the route of a window takes ECO_ROUTE_WINDOW_THREADS_X
+# threads (revision B's one window of about 600 nets took 100 minutes on one).
+ECO_ROUTE_WINDOW_THREADS_b ?= 8
+ECO_ROUTE_WINDOW_THREADS_c ?= 1
 layout-rev-b layout-rev-c: layout-rev-%:
 	test -s $(call rev_results,$*)/1_2_yosys.v
 	test -s $(ECO_BASE_RESULTS)/6_final.odb
 	rm -rf $(call rev_work,$*)/eco
 	mkdir -p $(call rev_work,$*)/eco $(call rev_work,$*)/reports/asap7/pbch/base
+	if [ $* = b ]; then $(MAKE) --no-print-directory edits-rev-b; fi
 	$(call rev_time,$*,eco_patch) env ECO_ODB=$(abspath $(ECO_BASE_RESULTS))/6_final.odb \
 	  ECO_NETLIST=$(call rev_results,$*)/1_2_yosys.v ECO_OUT=$(call rev_work,$*)/eco/patched.odb \
 	  ECO_WORK=$(call rev_work,$*)/eco ECO_PREFIX=eco_$*_ ECO_EQUIV=1 ECO_GLOBAL_ROUTE=1 \
+	  $(if $(filter b,$*),ECO_EDITS=$(call rev_work,$*)/eco/edits.txt) \
 	  ECO_SCAN_CHAINS=$(abspath $(ECO_BASE_RESULTS))/scan_chains.json \
 	  ECO_SCAN_CHAINS_OUT=$(call rev_results,$*)/scan_chains.json \
 	  openroad -exit -no_splash -threads 1 scripts/eco_patch.tcl $(call eco_log,$(call rev_work,$*)/eco/patch.log)
+	if [ $* = b ]; then cp $(ECO_BASE_RESULTS)/scan_chains.json $(call rev_results,$*)/scan_chains.json; fi
 	$(call rev_time,$*,eco_route) env ECO_ROUTE_RUN_IN=$(call rev_work,$*)/eco/patched.odb \
 	  ECO_ROUTE_RUN_OUT=$(call rev_results,$*)/6_1_eco_routed.odb RESULTS_DIR=$(call rev_work,$*)/eco \
 	  REPORTS_DIR=$(call rev_work,$*)/reports/asap7/pbch/base OPENROAD_EXE=$$(command -v openroad) \
+	  ECO_ROUTE_WINDOW_THREADS=$(ECO_ROUTE_WINDOW_THREADS_$*) \
 	  NUM_CORES=$(NUM_CORES) openroad -exit -no_splash -threads 1 scripts/eco_route_run.tcl \
 	  $(call eco_log,$(call rev_work,$*)/eco/route.log)
 	cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(call rev_results,$*)/6_1_fill.sdc
 	$(MAKE) --no-print-directory eco-timing-rev-$* layout-finish-rev-$*
 
+# revision B's edits on A's final netlist, checked against B's synthesized netlist on random
+# patterns here and proved equal to it by scripts/eco_patch.tcl
+edits-rev-b:
+	test -s $(call rev_results,b)/1_2_yosys.v
+	mkdir -p $(call rev_work,b)/eco
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(ECO_BASE_RESULTS))/6_final.odb $(call rev_work,b)/eco/base.v \
+	  > $(call rev_work,b)/eco/base_netlist.tcl
+	openroad -exit -no_splash -threads 1 $(call rev_work,b)/eco/base_netlist.tcl $(call eco_log,$(call rev_work,b)/eco/base_netlist.log)
+	$(call rev_time,b,eco_edits) python3 scripts/eco_saturation_edits.py --db $(call rev_work,b)/eco/base.v \
+	  --revision $(call rev_results,b)/1_2_yosys.v --platform $(FLOW_HOME)/platforms/asap7 --prefix eco_b_ \
+	  --edits $(call rev_work,b)/eco/edits.txt --renames $(call rev_work,b)/eco/registers.txt \
+	  $(call eco_log,$(call rev_work,b)/eco/edits.log)
+	tail -n 1 $(call rev_work,b)/eco/edits.log
+
 # timing stage of a revision: revision A's post-route eco swaps (flow/eco.tcl) on the eco-routed
-# database, to ECO_SETUP_MARGIN ps of setup slack at SS, the eco's own cells first; the flow's 'run' target pipes its log, so
+# database, to ECO_SETUP_MARGIN_X ps of setup slack at SS, the eco's own cells first; the flow's 'run' target pipes its log, so
 # the stage passes only when its database and closing line are written
-ECO_SETUP_MARGIN ?= 5
+# revision B's margin is 1 ps, so that the stage leaves revision A's worst paths (+3.6 ps at
+# sign-off, outside the leaf loop) alone and every swap counts against the 300-cell goal only
+# where the patch needs it; the gap from the flow's extraction to sign-off is below 0.1 ps
+ECO_SETUP_MARGIN_b ?= 1
+ECO_SETUP_MARGIN_c ?= 5
 eco-timing-rev-b eco-timing-rev-c: eco-timing-rev-%:
 	test -s $(call rev_results,$*)/6_1_eco_routed.odb
 	rm -f $(call rev_results,$*)/6_1_eco_timing.odb $(call rev_results,$*)/6_1_fill.odb
-	$(call rev_time,$*,eco_timing) env ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAP_FIRST='eco_$*_*' \
+	$(call rev_time,$*,eco_timing) env ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$*) ECO_SWAP_FIRST='eco_$*_*' \
 	  $(call rev_orfs,$*) run RUN_SCRIPT=$(call rev_work,$*)/src/scripts/eco_timing_run.tcl RUN_LOG_NAME_STEM=6_eco_timing \
 	  $(call eco_log,$(call rev_work,$*)/eco/timing.log)
 	grep -q "^eco_timing: wrote 6_1_eco_timing.odb" $(call rev_work,$*)/eco/timing.log

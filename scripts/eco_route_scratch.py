@@ -6,8 +6,8 @@
 # calls that rebuild them.
 # Run with: openroad -python -exit scripts/eco_route_scratch.py
 # (reads ECO_ROUTE_IN and ECO_ROUTE_NETS, writes ECO_ROUTE_WIRES, ECO_ROUTE_DRC and its sessions'
-# files in ECO_ROUTE_DIR; ECO_ROUTE_THREADS, ECO_ROUTE_ITERS, ECO_ROUTE_ROUNDS and
-# ECO_ROUTE_MARGIN in um are optional)
+# files in ECO_ROUTE_DIR; ECO_ROUTE_THREADS (sessions at a time), ECO_ROUTE_WINDOW_THREADS (threads
+# a session), ECO_ROUTE_ITERS, ECO_ROUTE_ROUNDS and ECO_ROUTE_MARGIN in um are optional)
 import json
 import os
 import re
@@ -502,7 +502,7 @@ def session(environment, log_path):
 
 
 def run_windows(state, directory, jobs):
-    """One session a window, as many at a time as there are jobs, one thread each; a window
+    """One session a window, as many at a time as there are jobs, each with ECO_ROUTE_WINDOW_THREADS threads (1 unless set); a window
     starts once the windows it overlaps are routed. A session that ends on a signal is started
     once more."""
     windows = state["windows"]
@@ -519,7 +519,7 @@ def run_windows(state, directory, jobs):
                 continue
             waiting.remove(index)
             tries[index] = tries.get(index, 0) + 1
-            running[index] = session({"ECO_ROUTE_WINDOW": str(index), "ECO_ROUTE_THREADS": "1",
+            running[index] = session({"ECO_ROUTE_WINDOW": str(index), "ECO_ROUTE_THREADS": setting("ECO_ROUTE_WINDOW_THREADS", "1"),
                                       "ECO_ROUTE_DIR": directory},
                                      os.path.join(directory, f"window{index}.log"))
         for index, process in list(running.items()):
