@@ -403,3 +403,63 @@ same placed database (``w16x8``, placement estimate with M5 RC):
    * - C13
      - Blank line and outline corrected.
      - fixed
+
+Mutants that no test can catch
+==============================
+
+The mutants check draws three mutants of the control draw that no bench run catches (92, 102 and
+110 in ``mutants/mutants.csv`` of ``signoff run signoff/pbch.toml --only
+lock,design,bench,mutants``). None of them can change a port of the block under any input
+sequence after a core reset, so they are answered by a proof rather than a test. The sign-off's
+own proof cuts the instances out of the module under test, so it cannot use the facts below,
+which lie across modules.
+
+``tests/proofs/run.sh`` runs one SymbiYosys proof (``abc pdr``) for each mutant. A proof starts
+with a reset in the first cycle and every other register unknown, and allows a reset in any later
+cycle. The RTL's own assertions are removed from the proved model, not assumed. Each proof is also
+run on a copy of the RTL with one line changed so that the argument no longer holds, and must
+fail there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 38 24
+
+   * - mutant
+     - change
+     - why no port changes
+     - proof
+   * - 92
+     - ``lr_en`` stuck at 1 in ``llr_read[0]`` (``pbch_top``): ``u_llr0`` reads in every cycle
+       in which rate recovery is not reading set 1.
+     - The extra reads write nothing. Rate recovery loads ``lr_data`` only in the cycle after its
+       own read (``s1_valid``), when the macro output holds that read's word in both designs. Words
+       loaded into the channel array during reset are overwritten by the first 64 words of the
+       next run before an add or a decode reads them.
+     - ``llr_read``: in every ``s1_valid`` cycle outside reset the read data of both designs are
+       equal, every add reads a group written earlier in the same run, and a finished run has
+       written all 64 groups.
+   * - 102
+     - ``g_pointer[7].beta_load`` stuck at 1 (``pbch_polar_dec``): the stage-7 beta pointers load
+       in every cycle, so a survivor's pointers last one cycle and then return to the identity.
+     - Apart from their own next value, the stage-7 pointers feed only the partial-sum crossbar in
+       the cycle after a stage-7 betaL read. Every such read follows a load of the identity (a
+       start, penalty, leaf chain or write-back) with no survivor update in between, so both
+       designs read through the identity.
+     - ``beta_pointer``: on ``pbch_polar_dec`` with free ``dec_start`` and channel words, whenever
+       ``psum_stage`` is 7 the last load of the stage-7 pointers took the identity and the cycle
+       before had no survivor update.
+   * - 110
+     - ``last_bank`` stuck at 1 in ``!last_bank`` (``pbch_ctrl``), the arm of ``end_bank`` for
+       two banks ingesting.
+     - Ingest passes ``ssb_start`` and ``ssb_end`` through the same two flops, and an SSB starts
+       only on a beat after the one that ended the SSB before it, so the sequencer never has two
+       banks ingesting. The coverage exclusion of that branch rests on the same fact.
+     - ``end_bank``: ``pbch_ingest`` driving ``pbch_ctrl``, with ``bank_free``, ``cfg_hold``,
+       ``ssb_bank`` and every other sequencer input free, never reaches ``ingesting == 2'b11``.
+
+The proofs are on these units and not on ``pbch_top``. Three steps are taken from reading the RTL
+and are not proved: the ``llr_read`` proof assumes the buffer's port rule (no estimator write in a
+rate recovery read cycle, ``a_llr_port``), which every bench run checks; it stands for the LLR
+macros by one free word a bank that both designs read; and the sequencer starts a decode only
+after rate recovery has finished a run. The mutants only add reads of ``u_llr0`` and loads of 24
+pointer flops, which costs power and nothing else.
