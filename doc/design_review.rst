@@ -409,16 +409,16 @@ Mutants that no test can catch
 
 The mutants check draws three mutants of the control draw that no bench run catches (92, 102 and
 110 in ``mutants/mutants.csv`` of ``signoff run signoff/pbch.toml --only
-lock,design,bench,mutants``). None of them can change a port of the block under any input
-sequence after a core reset, so they are answered by a proof rather than a test. The sign-off's
+lock,design,bench,mutants``, control 85%, 17 of 20). None of them can change a port of the block
+under any input sequence after a core reset, so they are answered by a proof rather than a test. The sign-off's
 own proof cuts the instances out of the module under test, so it cannot use the facts below,
 which lie across modules.
 
 ``tests/proofs/run.sh`` runs one SymbiYosys proof (``abc pdr``) for each mutant. A proof starts
 with a reset in the first cycle and every other register unknown, and allows a reset in any later
 cycle. The RTL's own assertions are removed from the proved model, not assumed. Each proof is also
-run on a copy of the RTL with one line changed so that the argument no longer holds, and must
-fail there.
+run on a copy of the RTL with one statement changed so that the argument no longer holds, and must
+fail there. The proofs pass on revisions B and C as well.
 
 .. list-table::
    :header-rows: 1
