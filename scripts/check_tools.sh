@@ -2,7 +2,7 @@
 # every tool that the build and the landing checks call
 set -u
 missing=0
-for tool in signoff yosys openroad verilator iverilog python3 make klayout; do
+for tool in signoff yosys openroad verilator iverilog python3 make klayout sby yosys-abc; do
   if ! command -v "$tool" > /dev/null; then
     echo "missing: $tool"
     missing=1

@@ -91,6 +91,7 @@ step scan_shift_selftest make scan-shift-selftest
 step gds_patch_selftest make gds-patch-selftest
 step polar_walk tests/polar_walk/run.sh
 step rr_seed tests/rr_seed/run.sh
+step proofs env PROOF_DIR=build/ci/proofs tests/proofs/run.sh
 step handoff_selftest make handoff-selftest
 step closure_slack_selftest tests/cases/closure_slack/selftest.sh
 step eco_timing_selftest tests/cases/eco_timing/selftest.sh

@@ -4,6 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${PROOF_DIR:-$root/build/proofs}
+case $work in /*) ;; *) work=$PWD/$work ;; esac
 rm -rf "$work"
 mkdir -p "$work/src"
 cp "$root"/rtl/*.sv "$root"/tb/macros/*.sv "$root/tests/unit/ICGx1_ASAP7_75t_L.sv" \
