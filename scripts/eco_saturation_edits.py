@@ -96,7 +96,7 @@ def main():
     parser.add_argument("--revision", help="the revision's synthesized netlist, to check the edits against on random patterns")
     parser.add_argument("--renames", help="writes the registers of the revision that take a database name")
     parser.add_argument("--leaf-flavour", default="SL")
-    parser.add_argument("--penalty-flavour", default="R")
+    parser.add_argument("--penalty-flavour", default="SL")
     args = parser.parse_args()
 
     cells = nl.read_liberty(nl.library_files(args.platform))
@@ -161,25 +161,46 @@ def main():
             raw = {bit: new_net(f"leaf{leaf}_{output}_raw{bit}") for bit in range(WIDTH)}
             raw_nets.update({(leaf, output, bit): raw[bit] for bit in range(WIDTH)})
             over = new_net(f"leaf{leaf}_{output}_over")
-            new_inst(f"leaf{leaf}_{output}_over", leaf_cell("NOR2x1"), {"A": top, "B": raw[11], "Y": over})
+            new_inst(f"leaf{leaf}_{output}_over", leaf_cell("NOR2x2"), {"A": top, "B": raw[11], "Y": over})
             for bit in range(WIDTH):
                 net, (driver, pin) = leaf_root[leaf, output, bit]
                 connects.append((driver, pin, raw[bit]))
                 new_inst(f"leaf{leaf}_{output}_sat{bit}", leaf_cell("OR2x2"), {"A": raw[bit], "B": over, "Y": net})
 
     # path metrics: a frozen-leaf load or a penalty add past full scale clears bit 11 in the same
-    # way (a penalty is below 2,048). bit 11 of the load must not read a saturated leaf output.
+    # way (a penalty is below 2,048), and the register's own OR saturates the word. the metric
+    # update logic therefore reads the unsaturated leaf outputs, which keeps the late overflow
+    # term out of it; a load that the candidate registers share keeps the saturated value.
+    metric_cone = set()
+    for flop in metric_flop.values():
+        metric_cone |= cone_cells(netlist, netlist.insts[flop]["D"])
+    candidate_cone = set()
+    for net, driver in leaf_root.values():
+        for name, pin in netlist.loads.get(net, []):
+            if netlist.cell(name).kind == "comb" and name not in metric_cone:
+                candidate_cone.add(name)
+    for index in range(2 * LEAVES * WIDTH):
+        flop = register(netlist, f"u_dec.cand_metric[{index}]")
+        candidate_cone |= cone_cells(netlist, netlist.insts[flop]["D"]) - {
+            driver[0] for net, driver in leaf_root.values()}
+    shared = 0
+    for (leaf, output, bit), (net, driver) in leaf_root.items():
+        for name, pin in netlist.loads.get(net, []):
+            if name not in metric_cone:
+                continue
+            if name in candidate_cone or buffer_like(netlist, name):
+                shared += 1
+                continue
+            connects.append((name, pin, raw_nets[leaf, output, bit]))
     for leaf in range(LEAVES):
         top = metric_flop[leaf, WIDTH - 1]
         cone = cone_cells(netlist, netlist.insts[top]["D"])
         for (root_leaf, output, bit), (net, driver) in leaf_root.items():
             for name, pin in netlist.loads.get(net, []):
-                if name not in cone:
-                    continue
-                if buffer_like(netlist, name):
-                    fail(f"{top} reads leaf {root_leaf} {output} bit {bit} through buffer {name}")
-                # this load takes the unsaturated value, and the register's own OR saturates it
-                connects.append((name, pin, raw_nets[root_leaf, output, bit]))
+                if name in cone and (name in candidate_cone or buffer_like(netlist, name)):
+                    fail(f"{top} reads leaf {root_leaf} {output} bit {bit} through {name}, which a candidate register shares")
+    print(f"eco_saturation_edits: {sum(1 for c in connects if c[2] in raw_nets.values() and not c[0].startswith(prefix)) - 2 * LEAVES * WIDTH} "
+          f"metric update pins moved to the unsaturated outputs, {shared} shared loads left on the saturated ones")
     start = register(netlist, "u_dec.start_q")
     frozen = register(netlist, "u_dec.u_seq.leaf_first_frozen")
     penalty = register(netlist, "u_dec.penalty_add")
@@ -187,12 +208,12 @@ def main():
     new_inst("metric_add_none", penalty_cell("NAND2x1"),
              {"A": inverted_output(frozen), "B": inverted_output(penalty), "Y": neither})
     not_taken = new_net("metric_add_not_taken")
-    new_inst("metric_add_not_taken", penalty_cell("NAND2x1"),
+    new_inst("metric_add_not_taken", penalty_cell("NAND2x2"),
              {"A": inverted_output(start), "B": neither, "Y": not_taken})
     for leaf in range(LEAVES):
         top = metric_flop[leaf, WIDTH - 1]
         over = new_net(f"metric{leaf}_over")
-        new_inst(f"metric{leaf}_over", penalty_cell("NOR3x1"),
+        new_inst(f"metric{leaf}_over", penalty_cell("NOR3x2"),
                  {"A": not_taken, "B": inverted_output(top), "C": netlist.insts[top]["D"], "Y": over})
         for bit in range(WIDTH):
             flop = metric_flop[leaf, bit]
