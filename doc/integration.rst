@@ -45,8 +45,8 @@ revision letter and the run that made them.
      - final database of run ``full-a1e``
      - signed off: run ``signoff-a1e``, SIGNOFF PASS; own checks pass
    * - B
-     - final database of run ``eco-b2``: A's final database with the eco of late change 1 and the late changes' timing stage
-     - not signed off: run ``signoff-b3`` gives SIGNOFF OPEN, every check passing (setup +5.4 ps at SS), with the goal of at most 300 cells changed open at 437 (327 added, 110 resized); own checks pass
+     - final database of run ``eco-b3``: A's final database with the eco of late change 1 (no cell swapped by the late changes' timing stage)
+     - not signed off: run ``signoff-b4`` gives SIGNOFF OPEN, every check passing (setup +3.6 ps at SS), with the goal of at most 300 cells changed open at 314 (314 added); own checks pass
    * - C
      - final database of run ``eco-c2``: A's final database with the eco of late change 2 and the late changes' timing stage
      - signed off: run ``signoff-c2``, SIGNOFF PASS; own checks pass
@@ -278,9 +278,9 @@ to the first synchronizer stage.
    * - B
      - ``rst_n``
      - ``clk``
-     - -190.1
-     - -159.6
-     - -143.4
+     - -189.9
+     - -159.5
+     - -143.3
      - none
      - none
      - none
@@ -549,7 +549,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 66.9
      - 74.0
    * - B
-     - eco-b2
+     - eco-b3
      - ``clk``
      - SS
      - 14,044
@@ -557,7 +557,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 285.7
      - 309.1
    * - B
-     - eco-b2
+     - eco-b3
      - ``clk``
      - TT
      - 14,044
@@ -565,7 +565,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 225.8
      - 242.0
    * - B
-     - eco-b2
+     - eco-b3
      - ``clk``
      - FF
      - 14,044
@@ -573,7 +573,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 195.2
      - 212.1
    * - B
-     - eco-b2
+     - eco-b3
      - ``ring_clk``
      - SS
      - 425
@@ -581,7 +581,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 105.6
      - 116.5
    * - B
-     - eco-b2
+     - eco-b3
      - ``ring_clk``
      - TT
      - 425
@@ -589,7 +589,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 80.1
      - 88.5
    * - B
-     - eco-b2
+     - eco-b3
      - ``ring_clk``
      - FF
      - 425
@@ -693,32 +693,32 @@ Cells are counted without fillers, decaps, taps and macros.
      - 19,798.1
      - 100.00
    * - B
-     - eco-b2
+     - eco-b3
      - LVT
-     - 24,128
-     - 15.98
-     - 6,191.2
-     - 31.23
+     - 23,973
+     - 15.88
+     - 6,179.0
+     - 31.16
    * - B
-     - eco-b2
+     - eco-b3
      - RVT
-     - 111,483
-     - 73.83
-     - 11,538.7
-     - 58.20
+     - 111,422
+     - 73.79
+     - 11,535.2
+     - 58.18
    * - B
-     - eco-b2
+     - eco-b3
      - SLVT
-     - 15,383
-     - 10.19
-     - 2,095.6
-     - 10.57
+     - 15,596
+     - 10.33
+     - 2,114.1
+     - 10.66
    * - B
-     - eco-b2
+     - eco-b3
      - all
-     - 150,994
+     - 150,991
      - 100.00
-     - 19,825.5
+     - 19,828.2
      - 100.00
    * - C
      - eco-c2
@@ -812,9 +812,9 @@ figure is an estimate (see Estimates). Leakage is part of the other columns.
      - 28,447.5
      - 1,641
    * - B
-     - signoff-b2
+     - signoff-b4
      - ``test=workload``, ``func``, TT
-     - 57.60
+     - 57.61
      - 4.96
      - 2.63
      - 4.79
@@ -863,13 +863,13 @@ block, 144 for ``VDD`` and 99 for ``VSS``, with the workload's currents at TT. T
      - 9.16
      - ``clktree_clk_r0_7_m0_leaf0``
    * - B
-     - signoff-b2
+     - signoff-b4
      - VDD
      - 0.98
      - 6.83
      - ``u_llr1.u_macro``
    * - B
-     - signoff-b2
+     - signoff-b4
      - VSS
      - 1.31
      - 9.16

@@ -1,5 +1,5 @@
-Late changes on the base revision's final database (eco-c1, eco-b1, eco-b2, eco-c2)
-==================================================================================
+Late changes on the base revision's final database (eco-c1, eco-b1, eco-b2, eco-c2, eco-b3)
+===========================================================================================
 
 Revisions B and C are each revision A's final database (run full-a1e, ``build/a1e``) with its own
 functional eco, made by ``make layout-rev-b`` and ``make layout-rev-c`` of ``d0f414d``
@@ -192,26 +192,126 @@ database with the flow's extraction, SS, ``func``):
    penalty sum               88       127.5 ps      127.5 ps     127.5 ps
    pruning compare          120       284.7 ps      283.6 ps     283.6 ps
 
-The goal of at most 300 cells added, resized or moved
------------------------------------------------------
+The goal of at most 300 cells added, resized or moved (eco-b3a, eco-b3)
+------------------------------------------------------------------------
 
 Revision B adds 327 cells (eco-b1), and its timing stage resizes 110 more of revision A's cells
-(eco-b2): 437 against the goal of 300. Its change alters the next state of 288 register bits, each
-driven by a cell of its own, so at least 288 cells must be added or changed. The patch spends 39
-more. Folding each word's AND into its bits' gates (AO31 in place of OR2 for the 12 AND3 words,
-AO21 with the inverter kept for the other 12) would remove 24 cells and reach 303 by count; reaching
-300 would need, in addition, the complement of each of the 12 inverted signals from a net that
-revision A already has. Neither was tried.
+(eco-b2): 437 against the goal of 300. The netlist difference copies each changed register's
+input logic from B's synthesis, and it saturated the candidate word and then the path metric that
+A's update logic selects from it, so that logic lay between two patched gates.
 
-The 110 resized cells are revision A's metric update logic, which the patch left between the
-saturated candidate bit and the saturated metric bit. A patch that saturates the metric after that
-logic, with each word's overflow selected the way the update selects its candidate, would leave
-those cells in RVT with the slack they have in revision A, by estimate about 330 cells in all; it
-was not tried, because the eco route of its nets would take another 100 minutes or more. The goal
-stays a miss with the figure of 437, in the pending list.
+The third attempt writes the edits for A's final netlist directly
+(``scripts/eco_saturation_edits.py``, ``make edits-rev-b``, run by ``make layout-rev-b`` with
+``ECO_BUILD=build/b3`` and ``NUM_CORES=8``, first of ``b3b85e6``, then of ``de6906d``). Each of the 16 leaf
+output words gets an OR2 on each bit, between A's gate that forms the bit and the net that the
+candidate register reads, and each of the 8 path-metric words an OR2 on each register input. A
+penalty is at most 128 in a leaf and below 2,048 in the frozen-subtree sum, so a sum past full
+scale clears bit 11 of a metric that has it set, and one gate a word (NOR2 of the metric's bit 11
+and the sum's bit 11, or NOR3 with the add's select) gives the overflow. The generator checks the
+edited netlist against B's synthesized netlist at every register input on 2,048 random patterns,
+and the eco patch then proves the whole netlist equal to B's (cec). Given revision A's own
+synthesized netlist in place of B's, the check fails at all 288 register inputs.
+
+The first run (eco-b3a) left A's metric update logic on the saturated leaf outputs. Its worst
+path ran from the pointer register through the leaf adder to bit 11, through the new overflow
+gate (NOR2x1 driving 12 loads, 95 ps of slew), the bit's OR2 and four cells of A's update logic to
+the metric register's OR2, -84.4 ps by an extraction of the eco-routed database:
+
+.. code-block:: text
+
+   _252678_/Y (AND2x2 SL)                  1309.3   leaf 1 sum, bit 11
+   eco_b_leaf1_zero_over/Y (NOR2x1 SL) 12  1340.1   slew 94.8
+   eco_b_leaf1_zero_sat3/Y (OR2x2 SL)      1380.4
+   _248488_ .. _248492_ (A's update)       1512.7
+   eco_b_metric1_sat3/Y (OR2x2 R)          1550.9   u_dec.metric[0][15]/D, required 1466.5
+
+The timing stage read -95.71 ps, swapped 101 of the eco's cells and 176 of A's, and stopped at
+-12.28 ps, so eco-b3a was discarded. In the kept run (eco-b3) the 78 input pins of A's update
+logic that read a leaf output take the unsaturated net, since the metric register's own OR2
+saturates the word, and the new cells are SLVT, with the overflow gates at twice the drive.
+
+.. code-block:: text
+
+   eco_saturation_edits: 78 metric update pins moved to the unsaturated outputs, 0 shared loads left
+   eco_saturation_edits: 314 cells, 314 nets, 1316 connections
+   eco_saturation_edits: the edited netlist equals the revision at every compared point on 2048 patterns
+   masters added: OR2x2 288, NOR2x2 16, NOR3x2 8, NAND2x2 1, NAND2x1 1 (all SLVT)
+   cells added: 314   removed: 0   resized: 0   moved: 0
+   nets to route: 613 (1673 pins)
+   largest legalization move: 1.990 um
+   eco_patch_equiv: cec in 398 s: equivalent
+   eco_route: 616 nets routed (3 of them kept nets routed again), 1 windows, no marker (687 s)
+   eco_route: 3 kept nets routed again: _044410_ _052572_ net35371
+   eco_route_compare: 151749 nets compared, 0 changed; 616 of 616 routed nets have wires
+   eco: before
+   worst slack max 3.61
+   worst slack min 6.55
+   eco: setup round 0 of eco_b_*, 0 cells on failing paths, 0 faster
+
+The timing stage's margin for B is now 1 ps, which leaves revision A's worst paths (+3.6 ps at
+sign-off, outside the leaf loop) as they are. It found nothing to swap. The eco route's one window
+ran on 8 threads (``ECO_ROUTE_WINDOW_THREADS``) and took 11 minutes, against 100 minutes on one
+thread in eco-b1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (eco-b3)
+     - elapsed
+     - peak memory
+   * - edits, with the random-pattern check
+     - 1 min 55 s
+     - 1.1 GB
+   * - eco patch, with the whole-netlist proof
+     - 12 min 54 s
+     - 2.6 GB
+   * - eco route
+     - 16 min 36 s
+     - 9.1 GB
+   * - timing stage
+     - 4 min 39 s
+     - 3.6 GB
+   * - final report
+     - 10 min 24 s
+     - 5.2 GB
+   * - GDS merge
+     - 30 s
+     - 1.2 GB
+
+Leaf loop of revision B (``scripts/closure_slack.tcl``, each final database with the flow's
+extraction, SS, ``func``). The patch spends 92 ps of the candidate update's reserve and keeps 47.9:
+
+.. code-block:: text
+
+   stage              endpoints   A (full-a1e)   B (eco-b2)   B (eco-b3)
+   candidate update         288       140.4 ps       5.4 ps      47.9 ps  u_dec.metric[0][19] from u_dec.g_pointer[1].pointer[4]
+   penalty sum               88       127.5 ps     127.5 ps     127.5 ps
+   pruning compare          120       284.7 ps     283.6 ps     282.7 ps
+
+Every one of the 288 register inputs takes a new function, which needs a gate of its own, and each
+of the 24 words needs an overflow term that no net of revision A carries. The kit's cells take no
+inverted input, so a bit's gate cannot form the overflow from the sum's bit 11 as well, and this
+reasoning puts any eco of this change on this netlist at 312 cells or more. The goal stays a miss,
+now with the figure of 314, in the pending list. Three attempts were made: the netlist difference
+(eco-b1, 327 cells and a setup miss of 127 ps), the same with the timing stage (eco-b2, 437), and
+the edits written for A's netlist (eco-b3, 314).
 
 Sign-off runs and own checks
 ----------------------------
+
+``signoff-b4`` (``make signoff-rev-b`` of ``de6906d``, ``ECO_BUILD=build/b3``, 8 jobs, 55 minutes)
+on eco-b3: SIGNOFF OPEN pbch_eco1, 27 passed, open: goals (``eco_cells_changed`` 314 against 300,
+from 314 cells added, 0 resized and 0 moved); setup +3.6 ps at SS on revision A's worst path
+(``u_dec.u_seq.op_stage_hot[5]`` to ``u_dec.landing_b[221]``), hold +6.6 ps at FF, 0 slew pins
+over (worst 278 ps at SS), clock slew 37.7 ps at TT, clk port skew 12.4 ps, drop 1.31% (VSS) and
+0.98% (VDD), power 57.61 mW; frozen: ports, pins, pin order, outline and clock tree unchanged;
+equivalence passes; mutants 100% (control 85%); lines and branches 100%. Its own checks, run by
+the same command, pass:
+
+.. code-block:: text
+
+   revision  start    final    SLVT (cells)  clk latest / skew   ring_clk latest / skew  scan shift  four-state
+   B (b3)    45.55%   41.05%   10.33%        309.1 / 34.2 ps     116.5 / 13.7 ps         16 chains   pass
 
 ``signoff-b3`` (``make signoff-rev-b`` of ``a7ea508``, 6 jobs) on eco-b2, with revision B's cases of
 ``a7ea508``: SIGNOFF OPEN pbch_eco1, 27 passed, open: goals (437 cells), every figure of signoff-b2
@@ -238,8 +338,8 @@ beside other runs): ``SIGNOFF PASS pbch_eco2: 29 passed`` with the release bars.
    B (b2)    45.55%   41.05%   10.19%        309.1 / 34.2 ps     116.5 / 13.7 ps         16 chains   pass
    C (c2)    45.45%   40.99%   10.14%        309.1 / 34.2 ps     117.6 / 14.7 ps         16 chains   pass
 
-Items of each run are in ``runs/signoff-b2-items.csv``, ``runs/signoff-b3-items.csv`` and
-``runs/signoff-c2-items.csv``, and the last run of each configuration is its row in
+Items of each run are in ``runs/signoff-b2-items.csv``, ``runs/signoff-b3-items.csv``,
+``runs/signoff-b4-items.csv`` and ``runs/signoff-c2-items.csv``, and the last run of each configuration is its row in
 ``runs/signoff.csv``.
 
 Earlier runs on eco-b1 and eco-c1

@@ -213,3 +213,27 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      - 0 from the router and the routing check; deck: no judged marker in the sampled windows
      - 19,800 (sign-off)
      - ``eco-revisions.rst``
+   * - eco-b3a
+     - ``0372a3f`` with ``eco/rev_b.patch``
+     - 4
+     - revision B: edits written for A's final netlist (``scripts/eco_saturation_edits.py`` of ``b3b85e6``, 314 cells), eco route and timing stage; A's metric update logic read the saturated leaf outputs, and the stage swapped 277 cells (176 of A's) and still missed, so the run was discarded before its final report; figures from the stage's own extraction
+     - 137,106 (synthesis)
+     - -95.7 before the stage, -12.3 after
+     - -1.75 before the stage, -0.02 after
+     - +6.6
+     - 0
+     - 0 from the eco route
+     -
+     - ``eco-revisions.rst``
+   * - eco-b3
+     - ``0372a3f`` with ``eco/rev_b.patch``
+     - 4
+     - revision B: edits of ``de6906d`` (314 cells, A's metric update on the unsaturated leaf outputs), eco route on 8 threads, timing stage (nothing to swap), final report, GDS and a complete sign-off run (``signoff-b4``); figures from sign-off
+     - 137,106 (synthesis, sign-off count)
+     - +3.6
+     - 0
+     - +6.6
+     - 0
+     - 0 from the router and the routing check; deck: no judged marker in the sampled windows
+     - 19,828 (sign-off)
+     - ``eco-revisions.rst``

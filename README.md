@@ -18,42 +18,45 @@ functional eco on A's final database (`eco/`, `runs/eco-revisions.rst`).
 **Status.** Revision A is signed off: its sign-off run `signoff-a1e` gives SIGNOFF PASS,
 every own check passes, and the release bars pass (`release-a1e`). Revision C is signed off
 (`signoff-c2`, SIGNOFF PASS, own checks pass). Revision B is not signed off: its sign-off run
-`signoff-b3` gives SIGNOFF OPEN, with every check passing and one goal open, since its eco adds or
-resizes 437 cells against the specification's 300 (327 added by the patch, and 110 of revision A's
-cells swapped to a faster flavour by the late changes' timing stage to close setup, which the patch
-alone missed by 127.0 ps in `signoff-b1`). Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed
-off with their release bars passing (`release-a1e`, `release-c2`), and B as it stands, not signed
-off, with its one open goal.
+`signoff-b4` (on run `eco-b3`) gives SIGNOFF OPEN, with every check passing and one goal open,
+since its eco adds 314 cells against the specification's 300. Three attempts missed that goal
+(327, 437 and 314 cells), and by the reasoning in `runs/eco-revisions.rst` any eco of this change
+on A's netlist needs 312 or more. Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C
+signed off with their release bars passing (`release-a1e`, `release-c2`), and B as it stood then
+(`eco-b2`, 437 cells), not signed off. B's run `eco-b3` came after the release.
 
 | target (specification) | A | B | C | run, commit |
 |---|---|---|---|---|
 | one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 (0.81 of the budget) | 3,564 | 3,564 | each sign-off run's bench, `0372a3f` and each patch |
-| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,106 by sign-off's count (125,153 logic cells) | 136,470 (124,652 logic cells) | full-a1, signoff-b3, signoff-c2 |
-| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.55% | as A (frozen); 45.45% | own checks of full-a1e, eco-b2, eco-c2 |
-| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +3.6 ps | +5.4 ps | +24.4 ps | signoff-a1e, signoff-b3, signoff-c2 |
+| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,106 by sign-off's count (125,153 logic cells) | 136,470 (124,652 logic cells) | full-a1, signoff-b4, signoff-c2 |
+| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.55% | as A (frozen); 45.45% | own checks of full-a1e, eco-b3, eco-c2 |
+| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +3.6 ps | +3.6 ps (A's worst path; the patch keeps 47.9 ps) | +24.4 ps | signoff-a1e, signoff-b4, signoff-c2 |
 | hold at every corner, both modes | +6.6 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | same |
 | slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 278 ps at SS) | 0 pins over (worst 278 ps) | 0 pins over (worst 278 ps) | same |
 | clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 274.8 to 309.1 ps, skew 34.2 ps | 309.1 ps latest, skew 34.2 ps | 309.1 ps latest, skew 34.2 ps | own clock check on each final database and extraction |
 | ring_clk, same limits | 116.5 ps latest, skew 13.7 ps | 116.5 ps latest, skew 13.7 ps | 117.6 ps latest, skew 14.7 ps | same |
 | clock slew at most 60 ps at TT; port skew | 37.7 ps; clk port skew 12.3 ps against 62.5 | 37.7 ps; 12.4 ps | 37.7 ps; 12.3 ps | each sign-off run |
-| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 140.4, penalty sum 127.5, pruning compare 284.7 ps | 5.4, 127.5, 283.6 ps (the change spends the reserve) | not measured | `scripts/closure_slack.tcl` on the final databases of full-a1e and eco-b2 (flow's extraction) |
+| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 140.4, penalty sum 127.5, pruning compare 284.7 ps | 47.9, 127.5, 282.7 ps (the change spends 92 ps of the reserve) | not measured | `scripts/closure_slack.tcl` on the final databases of full-a1e and eco-b3 (flow's extraction) |
 | layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 46,960 markers of 17 rules that stock blocks break too are not judged) | pass | pass | each sign-off run |
 | static drop at most 3% with the bump feed points | VSS 1.31%, VDD 0.98% | VSS 1.31%, VDD 0.98% | VSS 1.31%, VDD 0.98% | each sign-off run |
-| power on the workload (TT), no limit | 57.69 mW (SRAMs 45.23, an estimate) | 57.60 mW | 57.69 mW | each sign-off run |
+| power on the workload (TT), no limit | 57.69 mW (SRAMs 45.23, an estimate) | 57.61 mW | 57.69 mW | each sign-off run |
 | coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | lines and branches 100%; mutants 100%, control 85% | lines and branches 100%; mutants 100%, control 85% | each sign-off run |
-| final utilization at most 70% and SLVT share at most 32%, own checks | 40.99%; 10.14% of cells | 41.05%; 10.19% | 40.99%; 10.14% | own checks |
+| final utilization at most 70% and SLVT share at most 32%, own checks | 40.99%; 10.14% of cells | 41.05%; 10.33% | 40.99%; 10.14% | own checks |
 | scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | 16 chains pass; pass | 16 chains pass; pass | own checks |
-| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 327 added, 110 resized, 0 moved (437): **miss** | 11 added, 12 resized, 0 moved (23) | signoff-b3, signoff-c2 |
+| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 314 added, 0 resized, 0 moved (314): **miss** | 11 added, 12 resized, 0 moved (23) | signoff-b4, signoff-c2 |
 | macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline and clock tree unchanged | ports, pins, pin order, outline unchanged | same |
-| CI at most 45 minutes | 2,011 s (33.5 min), 20 steps passed | | | CI of `a7ea508` |
+| CI at most 45 minutes | 1,702 s (28.4 min), 21 steps passed | | | CI of `de6906d` |
 
-Sign-off runs: `signoff-a1e` (A, on `build/a1e`) and its release run `release-a1e`, `signoff-b3`
-(B), and `signoff-c2` (C) and its release run `release-c2`, each by the `signoff` command of this machine (1.6d) with `--record`
+Sign-off runs: `signoff-a1e` (A, on `build/a1e`) and its release run `release-a1e`, `signoff-b4`
+(B, on `eco-b3`), and `signoff-c2` (C) and its release run `release-c2`, each by the `signoff` command of this machine (1.6d) with `--record`
 (`runs/signoff.csv`). Run `full-a1e` is run `full-a1` (RTL `0372a3f`, flow of `a822b81` and
 `c6990c6` to detailed route) with its eco stage and finish redone by the flow of `1e84d99`; its
 stage times and peak memory are in `runs/full-a1.rst`. Runs `eco-b2` and `eco-c2` are the eco
 routes of `eco-b1` and `eco-c1` with the late changes' timing stage and finish of `bb78f64`, and
-B's cases are those of `a7ea508`; their steps, times and memory are in `runs/eco-revisions.rst`.
+B's cases are those of `a7ea508`. Run `eco-b3` is revision B made again from A's final database by
+`make layout-rev-b` of `de6906d`, with edits written for A's netlist
+(`scripts/eco_saturation_edits.py`). The steps, times and memory of each are in
+`runs/eco-revisions.rst`.
 
 ## What is closed and open
 
@@ -67,25 +70,27 @@ placement, the designed clock trees (`flow/clock_tree.tcl`, reviewed in the desi
 routed on their nets alone by `flow/eco_route.tcl`), and a patch for the wire ends that the
 DEF-to-GDS merge drops; the project's own sign-off scripts, each with a self-test that fails on a
 bad input; the late changes as patches (`eco/rev_b.patch`, `eco/rev_c.patch`) with their benches,
-applied to A's final database by `scripts/eco_patch.tcl` and proved equal to each revision's
-synthesized netlist, with a timing stage of flavour swaps on the eco-routed database
+applied to A's final database by `scripts/eco_patch.tcl` (B's edits written by
+`scripts/eco_saturation_edits.py`) and proved equal to each revision's synthesized netlist, with a timing stage of flavour swaps on the eco-routed database
 (`scripts/eco_timing_run.tcl`); hand-off views by `make handoff` with their check (`doc/integration.rst`);
-the closure slack report (`scripts/closure_slack.tcl`).
+the closure slack report (`scripts/closure_slack.tcl`); proofs that the three mutants of the
+control draw that no bench run catches (92, 102, 110) change no port (`tests/proofs`, in CI, and
+the design review's "Mutants that no test can catch").
 
 The RTL was frozen at `101ac97`; since then it has changed once, for the removals of `0372a3f`,
 whose reasons and checks are recorded in `runs/rtl-removals.rst`.
 
 Open:
 
-- Revision B's eco adds or resizes 437 cells against the specification's 300 (`signoff-b2`,
-  `signoff/pending`, `runs/eco-revisions.rst`). The change alters 288 register bits, so at least
-  288 cells must change, and the patch adds 327. It saturates the candidate word and then the path
-  metric that the update selects from it, so revision A's update logic lies between two patched
-  gates and the leaf loop lost 267 ps; the timing stage closed that with flavour swaps of 110 of
-  A's cells (setup from -127.0 ps in `signoff-b1` to +5.4 ps). A patch that saturates after the
-  update would leave those cells alone but still needs about 330 cells; it was not tried. Two
-  attempts were made, not three. With this row pending, revision B's verdict is SIGNOFF OPEN, and
-  its release bars cannot pass.
+- Revision B's eco adds 314 cells against the specification's 300 (`signoff-b4`,
+  `signoff/pending`, `runs/eco-revisions.rst`). The change gives 288 register inputs a new
+  function, each needing a gate of its own, and each of its 24 words needs an overflow term that
+  no net of revision A carries; the kit's cells take no inverted input, so by that reasoning any
+  eco of this change on A's netlist takes 312 cells or more. Three attempts missed: the netlist
+  difference (`eco-b1`, 327 cells, setup -127.0 ps), the same with the timing stage (`eco-b2`,
+  437 cells, +5.4 ps) and edits written for A's netlist (`eco-b3`, 314 cells, no swap, the leaf
+  loop keeping 47.9 ps). With this row pending, revision B's verdict is SIGNOFF OPEN, and its
+  release bars cannot pass.
 - Late change 1 as specified makes a list whose metrics all reach full scale collapse to the
   all-zero word, which passes the CRC (described in the revision B section that its patch adds to
   the specification). This needs a decision before the change is approved.
@@ -93,8 +98,8 @@ Open:
   20 ps margin, global-route repair takes only the worst 5% of endpoints, and the eco stage's swaps
   stop once nothing fails. The worst path (`u_dec.u_seq.op_stage_hot[5]` to
   `u_dec.landing_b[221]`) lies outside the leaf loop, which keeps 127 ps or more. The late
-  changes' timing stage swaps to a 5 ps margin: C reads +24.4 ps after 12 swaps on these paths,
-  and B +5.4 ps on its patched leaf loop, with no margin beyond the stage's.
+  changes' timing stage swaps to a 5 ps margin for C, which reads +24.4 ps after 12 swaps on these
+  paths, and to 1 ps for B, which leaves them at +3.6 ps so that no swap counts against B's goal.
 - `clk` misses the 300 ps build target by 9 ps (309.1 ps, limit 350 ps met). The specification's
   insertion budget is a bound that lies 15 to 54 ps above the routed tree at every level.
 - Hold margin: the flow repairs hold to 20 ps at the tree and global-route stages. The global-route
@@ -109,11 +114,14 @@ Open:
   were run one by one (records in `runs/`).
 - Detailed routing of the whole design takes 2 h 28 min at 48.6 GB, the machine's whole memory;
   the cause of its M2 end-of-line keep-outs (12,903 in the first pass of full-a1) is not found.
-- The eco route is slow on dense windows: revision B's 647 nets in one 5,008 um2 window took 100
-  minutes and 11 GB, and its second round rerouted three kept nets, one of them a clock leaf net
-  (`runs/eco-revisions.rst`).
-- Three mutants survive the draws of the current RTL (92 and 102 of `control`, and 110); none is
-  shown to change an output, and no test catches them (control mutants 85%).
+- The eco route reroutes kept nets where a new cell's pin needs them: three in revision B's
+  `eco-b1` (one of them a clock leaf net) and three signal nets in `eco-b3`. Revision B's one
+  window of about 615 nets took 100 minutes on one thread (`eco-b1`) and 11 minutes on eight
+  (`eco-b3`); revision C's routes on one (`runs/eco-revisions.rst`).
+- Three mutants of the control draw survive every bench run (92, 102 and 110, control mutants
+  85%). `tests/proofs` proves for each that it changes no port, so no test can catch it; the
+  `llr_read` proof rests on three steps taken from reading the RTL, which the design review
+  lists.
 - Revision A's eco stage renamed 1,234 clock tree nets that bore their driver's name; every clock
   figure of full-a1 read before that (own check 202.0 to 228.7 ps, hold +11.0 ps) lacked the
   tree's wires and is superseded (`runs/full-a1.rst`).
@@ -131,30 +139,31 @@ by side once the database is written.
 
 | step | contents | time (s) |
 |---|---|---|
-| `tools` | `scripts/check_tools.sh` | 1 |
-| `model` | the reference model's self-test | 6 |
-| `cases` | `make check-cases` | 12 |
-| `units` | `make unit` | 122 |
-| `fourstate` | self-test of the four-state simulation | 34 |
-| `scan_shift_selftest` | self-test of the scan shift simulation | 16 |
-| `gds_patch_selftest` | self-test of the GDS wire patch | 3 |
-| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 65 |
-| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 11 |
-| `handoff_selftest` | self-test of the hand-off view check | 2 |
-| `closure_slack_selftest` | self-test of the closure slack report | 7 |
+| `tools` | `scripts/check_tools.sh` | 0 |
+| `model` | the reference model's self-test | 5 |
+| `cases` | `make check-cases` | 10 |
+| `units` | `make unit` | 94 |
+| `fourstate` | self-test of the four-state simulation | 23 |
+| `scan_shift_selftest` | self-test of the scan shift simulation | 11 |
+| `gds_patch_selftest` | self-test of the GDS wire patch | 2 |
+| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 48 |
+| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 9 |
+| `proofs` | `tests/proofs/run.sh`: the three mutant proofs, each also failing on its spoilt copy of the RTL | 77 |
+| `handoff_selftest` | self-test of the hand-off view check | 1 |
+| `closure_slack_selftest` | self-test of the closure slack report | 9 |
 | `eco_timing_selftest` | the late changes' timing stage stops on routed constraints without the leaf loop's bound, or with one that names other registers | 0 |
-| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 160 and 93 |
-| `global_place` | synthesis, floorplan and ORFS 3_1 to 3_3 | 1,623 |
-| `function` | `signoff run --only lock,design,bench,coverage,mutants` | 1,134 |
-| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 388 |
-| `early` | `signoff run --early` on the global placement | 267 |
-| `floorplan` | `make check-floorplan`: outline, utilization, macros, pins, scan chains | 10 |
-| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 47 |
-| whole run | | 2,011 |
+| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 114 and 76 |
+| `global_place` | synthesis, floorplan and ORFS 3_1 to 3_3 | 1,395 |
+| `function` | `signoff run --only lock,design,bench,coverage,mutants` | 1,201 |
+| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 274 |
+| `early` | `signoff run --early` on the global placement | 307 |
+| `floorplan` | `make check-floorplan`: outline, utilization, macros, pins, scan chains | 7 |
+| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 34 |
+| whole run | | 1,702 |
 
-The times are those of the CI run of commit `a7ea508` on a clean clone with an empty HOME (20
-passed, 0 failed, 2,011 s), with `NUM_CORES=6` for the flow and `CI_JOBS=4` for the sign-off runs,
-while two sign-off runs shared the machine. The defaults are 8 and 6.
+The times are those of the CI run of commit `de6906d` on a clean clone with an empty HOME (21
+passed, 0 failed, 1,702 s), with `NUM_CORES=4` for the flow and `CI_JOBS=3` for the sign-off runs,
+while a sign-off run with 8 jobs shared the machine. The defaults are 8 and 6.
 The short steps and the function checks run beside synthesis and global placement, so the whole
 run is about the global placement and the three placement checks after it.
 
@@ -197,7 +206,7 @@ the three configurations. The stages have targets of their own, as do the own ch
 Tools that the project needs, all as installed on the `chip` machine: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog (four-state and scan shift simulations), KLayout with its Python module (`$PYTHON_EXE`), Python 3 with
+Verilator 5, Icarus Verilog (four-state and scan shift simulations), KLayout with its Python module (`$PYTHON_EXE`), SymbiYosys with ABC (mutant proofs), Python 3 with
 NumPy, and GNU make. `scripts/check_tools.sh` fails when one is missing.
 
 `build/` is where everything is built; it may be a link to a cache folder. Nothing in it is
