@@ -10,7 +10,7 @@ ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
 eco_log = > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 
 .PHONY: rev-a rev-b rev-c bench-rev-a bench-rev-b bench-rev-c synth-rev-b synth-rev-c layout-rev-b layout-rev-c \
-	edits-rev-b eco-timing-rev-b eco-timing-rev-c layout-finish-rev-b layout-finish-rev-c \
+	edits-rev-b edits-rev-b-selftest eco-timing-rev-b eco-timing-rev-c layout-finish-rev-b layout-finish-rev-c \
 	signoff-rev-b signoff-rev-c release-rev-b release-rev-c
 
 # source copies: tracked files of HEAD, the eco configurations as they stand, then the patch
@@ -111,6 +111,17 @@ edits-rev-b:
 	  --edits $(call rev_work,b)/eco/edits.txt --renames $(call rev_work,b)/eco/registers.txt \
 	  $(call eco_log,$(call rev_work,b)/eco/edits.log)
 	tail -n 1 $(call rev_work,b)/eco/edits.log
+
+# the edits' check on a bad input: against revision A's own synthesized netlist, which wraps, it
+# must fail
+edits-rev-b-selftest:
+	test -s $(call rev_work,b)/eco/base.v
+	if python3 scripts/eco_saturation_edits.py --db $(call rev_work,b)/eco/base.v \
+	  --revision $(ECO_BASE_RESULTS)/1_2_yosys.v --platform $(FLOW_HOME)/platforms/asap7 \
+	  --edits $(call rev_work,b)/eco/selftest_edits.txt > $(call rev_work,b)/eco/selftest.log 2>&1; then \
+	  echo "edits-rev-b-selftest: FAIL, the check passed revision A's netlist"; exit 1; fi
+	grep -q "differs from the revision at 288 points" $(call rev_work,b)/eco/selftest.log
+	echo "edits-rev-b-selftest: PASS, the check fails on revision A's netlist at the 288 register inputs"
 
 # timing stage of a revision: revision A's post-route eco swaps (flow/eco.tcl) on the eco-routed
 # database, to ECO_SETUP_MARGIN_X ps of setup slack at SS, the eco's own cells first; the flow's 'run' target pipes its log, so

@@ -210,7 +210,8 @@ scale clears bit 11 of a metric that has it set, and one gate a word (NOR2 of th
 and the sum's bit 11, or NOR3 with the add's select) gives the overflow. The generator checks the
 edited netlist against B's synthesized netlist at every register input on 2,048 random patterns,
 and the eco patch then proves the whole netlist equal to B's (cec). Given revision A's own
-synthesized netlist in place of B's, the check fails at all 288 register inputs.
+synthesized netlist in place of B's, the check fails at all 288 register inputs
+(``make edits-rev-b-selftest``).
 
 The first run (eco-b3a) left A's metric update logic on the saturated leaf outputs. Its worst
 path ran from the pointer register through the leaf adder to bit 11, through the new overflow

@@ -127,7 +127,8 @@ Open:
   tree's wires and is superseded (`runs/full-a1.rst`).
 - Not in CI, for their length: the own checks' self-test (stock flow on a small block, 13 cases,
   passed on `1e84d99`), the eco route self-test and the eco patch self-test (its small cases, and
-  its whole-design part of 27 minutes).
+  its whole-design part of 27 minutes), and the self-test of revision B's edit check
+  (`make edits-rev-b-selftest`, which needs A's final netlist and passed on `eco-b3`).
 
 ## Building and testing
 
