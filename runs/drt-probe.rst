@@ -9,27 +9,29 @@ probe routes two 30 x 30 um windows of that run's global-routed database (the co
 Method
 ------
 
-Each window is cut from ``5_1_grt.odb`` by ``build/h_drt/cut.py``. Cells lying wholly inside the
+Each window is cut from ``5_1_grt.odb`` by ``scripts/drt_probe/cut.py``. Cells lying wholly inside the
 window are kept and all others removed. Every net that has a pin outside gets a block pin, the
 supply shapes are clipped to the window, and the die and core are set to it. The original guides
-run out of the window, so ``build/h_drt/grt.tcl`` places the block pins (``place_pins``, M4 and
+run out of the window, so ``scripts/drt_probe/grt.tcl`` places the block pins (``place_pins``, M4 and
 M5), runs pin access and routes the window again with the layer adjustments of
-``flow/route_pre.tcl`` (M2 0.50, M3 0.35, M4 to M7 0.15). ``build/h_drt/drt1.tcl`` then runs
+``flow/route_pre.tcl`` (M2 0.50, M3 0.35, M4 to M7 0.15). ``scripts/drt_probe/drt1.tcl`` then runs
 ``detailed_route -single_step_dr`` and a single ``drt::step_dr 7 0 3 8 0 8 0.95 1 1``, which is
 the router's own first pass, with 6 threads. Markers are counted from ``-output_drc``. A marker
 counts as inner when it lies at least 2 um inside the window, away from the block pins.
 
+The scripts run in a scratch folder that holds a copy of ``5_1_grt.odb``:
+
 .. code-block:: text
 
-   cd build/h_drt
-   WINDOW="140 20 170 50" TARGET=w1_cut.odb openroad -python -exit cut.py
-   CUT=w1_cut.odb OUT=w1_grt openroad -exit grt.tcl
-   GRT=w1_grt.odb OUT=w1_p0 openroad -exit drt1.tcl
-   ODB=w1_p0.odb DRC=w1_p0.drc openroad -python -exit where.py
-   python3 count.py w1_p0.drc 140 20 170 50
+   cd SCRATCH   (with 5_1_grt.odb copied in; P is the checkout's scripts/drt_probe)
+   WINDOW="140 20 170 50" TARGET=w1_cut.odb openroad -python -exit $P/cut.py
+   CUT=w1_cut.odb OUT=w1_grt openroad -exit $P/grt.tcl
+   GRT=w1_grt.odb OUT=w1_p0 openroad -exit $P/drt1.tcl
+   ODB=w1_p0.odb DRC=w1_p0.drc openroad -python -exit $P/where.py
+   python3 $P/count.py w1_p0.drc 140 20 170 50
 
 The changes below set ``FIRST_PASS`` (the arguments of ``drt::step_dr``) or ``DRT_OPTIONS``
-(arguments of ``detailed_route``) for ``drt1.tcl``, or use ``grt_m2.tcl`` for the global route.
+(arguments of ``detailed_route``) for ``drt1.tcl``, or set ``M2_ADJUSTMENT`` (0.80) for ``grt.tcl``.
 The second pass ran the router's own schedule with ``drt.tcl`` (``-droute_end_iter 1``).
 
 .. list-table::
@@ -87,7 +89,7 @@ its top and bottom edges (132 of the 198 in W1):
 W1 therefore has 66 sites and W2 has 72. If the full run counts the same way, its 12,903 markers
 are about 4,300 sites, fewer than its 6,221 ``Recheck`` markers on M2.
 
-``build/h_drt/where.py`` looks up the shapes of both nets at each site in the routed window and
+``scripts/drt_probe/where.py`` looks up the shapes of both nets at each site in the routed window and
 the cell pin under each V1 via:
 
 .. list-table::
@@ -207,4 +209,5 @@ Not tried
   the window's global route may have treated clock nets as signals.
 - A route of the whole design.
 
-The scripts stay in ``build/h_drt`` with their logs and reports.
+The probe's scripts are in ``scripts/drt_probe``. Their logs, reports and databases are not
+committed.

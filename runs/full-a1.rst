@@ -181,7 +181,16 @@ The second attempt (12 threads, the narrowed rule) ended its first pass after 38
 The M2 end-of-line keep-outs are still the largest class. They sit at the cells' pin access on M2
 and do not follow the global router's M2 share, which fell by 27%, so the adjustments are not their
 cure. Memory does not follow the violations either: the first pass of both runs reached 43 to 48 GB.
-The later passes:
+
+A later probe on two 30 um windows of this run's global-routed database (record "End-of-line
+keep-outs on M2 in the first routing pass") found the keep-outs to be mostly V1 vias of two
+adjacent input pins of one cell (AO21x1, OA211x2, OR3x1) that the router's first pass puts on one
+M2 track, although pin access chose separate tracks. Each site counts three markers. The count
+does follow the M2 wiring that leaves those pins, so the statement above does not hold: the class
+fell 23% with the 27% lower M2 share. The second pass clears most of them, and the memory is not
+explained by them.
+
+The later passes of full-p4c and full-a1:
 
 .. code-block:: text
 

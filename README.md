@@ -112,8 +112,14 @@ Open:
   committed tree stage now creates that rule directly, so `make signoff` from a clean checkout
   builds the same flow, but it has not been run end to end as one command on this RTL; its stages
   were run one by one (records in `runs/`).
-- Detailed routing of the whole design takes 2 h 28 min at 48.6 GB, the machine's whole memory;
-  the cause of its M2 end-of-line keep-outs (12,903 in the first pass of full-a1) is not found.
+- Detailed routing of the whole design takes 2 h 28 min at 48.6 GB, the machine's whole memory.
+  The M2 end-of-line keep-outs of its first pass (12,903 in full-a1) were traced on two 30 um
+  windows (`runs/drt-probe.rst`): the router puts the V1 vias of two adjacent input pins of one
+  cell (AO21x1, OA211x2, OR3x1) on one M2 track, 26 nm apart against 31 nm, although pin access
+  chose separate tracks. No router setting that was tried removes them, less M2 wiring reduces
+  them in proportion, and the second pass clears most. The fix that remains (keeping these
+  masters out of synthesis, or a router that holds to the chosen access points) was not tried on
+  the whole design, and the memory is not explained.
 - The eco route reroutes kept nets where a new cell's pin needs them: three in revision B's
   `eco-b1` (one of them a clock leaf net) and three signal nets in `eco-b3`. Revision B's one
   window of about 615 nets took 100 minutes on one thread (`eco-b1`) and 11 minutes on eight
