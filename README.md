@@ -170,7 +170,8 @@ by side once the database is written.
 
 The times are those of the CI run of commit `de6906d` on a clean clone with an empty HOME (21
 passed, 0 failed, 1,702 s), with `NUM_CORES=4` for the flow and `CI_JOBS=3` for the sign-off runs,
-while a sign-off run with 8 jobs shared the machine. The defaults are 8 and 6.
+while a sign-off run with 8 jobs shared the machine. The defaults are 8 and 6; with them, the
+CI run of commit `5ad8254` passed alone on the machine (21 passed, 0 failed, 1,785 s).
 The short steps and the function checks run beside synthesis and global placement, so the whole
 run is about the global placement and the three placement checks after it.
 
