@@ -77,6 +77,14 @@ place_modes="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
 
 total_start=$SECONDS
 step tools scripts/check_tools.sh
+step disk scripts/check_disk.sh build
+# the free-space check must fail on a disk that cannot hold the build
+step disk_selftest bash -c '! CI_MIN_FREE_GB=1000000 scripts/check_disk.sh build'
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
 
 # synthesis and placement take most of the time, so the function checks and the short
 # steps run beside them
