@@ -83,26 +83,40 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 
 .PHONY: synth floorplan place global-place cts cts-tree route eco finish gds-patch gds-patch-selftest power-sources check-utilization-start check-utilization check-slvt check-clock-tree clock-levels own-checks-selftest scan-shift scan-shift-selftest fourstate fourstate-selftest own-checks place-check check-floorplan check-floorplan-selftest flow-gate flow-gate-selftest ir-macro
 
+# content stamps (scripts/flow_stamps.py): before the flow is called, the stages whose inputs are
+# unchanged in content are dated as up to date and the others as out of date; after it, the
+# stages that it wrote are stamped. the stamp covers the make variables given on the command line
+# that reach the flow, and the thread count.
+STAMP_EXTRA = NUM_CORES=$(NUM_CORES) FLOW_CONFIG=$(FLOW_CONFIG) $(filter-out NUM_CORES=% SIGNOFF_JOBS=% FLOW_BUILD=% ECO_BUILD=% CI_JOBS=% HANDOFF_%,$(MAKEOVERRIDES))
+STAMPS = python3 scripts/flow_stamps.py
+STAMP_PREPARE = $(STAMPS) prepare $(FLOW_BUILD) --extra '$(STAMP_EXTRA)'
+STAMP_RECORD = $(STAMPS) record $(FLOW_BUILD) --extra '$(STAMP_EXTRA)'
+
 synth:
-	$(ORFS) synth
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	$(STAMP_PREPARE)
+	$(ORFS) synth && cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v; \
+	  status=$$?; $(STAMP_RECORD) || status=1; exit $$status
 
 floorplan: synth
-	$(ORFS) floorplan
+	$(STAMP_PREPARE)
+	$(ORFS) floorplan; status=$$?; $(STAMP_RECORD) || status=1; exit $$status
 
 # ORFS place runs global placement, port buffering and resizing, then
 # detailed placement, so that the checks see a legal placement.
 place: floorplan
-	$(ORFS) place
-	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/placed.odb
+	$(STAMP_PREPARE)
+	$(ORFS) place && cp $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/placed.odb; \
+	  status=$$?; $(STAMP_RECORD) || status=1; exit $$status
 
 # global placement alone (ORFS 3_3), with the scan chains stitched; CI checks this database
 global-place: floorplan
+	$(STAMP_PREPARE)
 	$(ORFS) 3_3_place_gp
 
 # clock trees and their repair in a stage of the project's own (flow/cts_stage.tcl): the flow's
 # run target pipes its log through tee, so the stage is judged by the database that it writes
 cts: place
+	$(STAMP_PREPARE)
 	if [ ! $(FLOW_RESULTS)/4_cts.odb -nt $(FLOW_RESULTS)/3_place.odb ]; then \
 	  rm -f $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.sdc; \
 	  /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' -o $(FLOW_BUILD)/cts.time \
@@ -110,7 +124,8 @@ cts: place
 	  cat $(FLOW_BUILD)/cts.time; \
 	  test -s $(FLOW_RESULTS)/4_1_cts.odb -a -s $(FLOW_RESULTS)/4_cts.sdc || exit 1; \
 	  $(ORFS) do-4_cts; \
-	fi
+	fi; \
+	status=$$?; $(STAMP_RECORD) || status=1; exit $$status
 
 # the trees alone on the placed database, judged by the clock tree check on the placement estimate
 cts-tree: place
@@ -120,18 +135,19 @@ cts-tree: place
 
 # global route with repair, then detailed route
 route: cts
-	$(ORFS) route
+	$(STAMP_PREPARE)
+	$(ORFS) route; status=$$?; $(STAMP_RECORD) || status=1; exit $$status
 
 # the eco stage on the routed database (flow/eco.tcl), then filler cells
 eco:
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; status=$$?; $(STAMP_RECORD) || status=1; exit $$status
 
 # fill, final report and GDS. the flow's DEF-to-GDS merge drops a few short wire ends
 # (scripts/gds_wire_patch.py), so 6_final.gds is the merged GDS with the database's missing
 # wire shapes drawn in
 finish: route
-	$(ORFS) finish
-	$(MAKE) gds-patch
+	$(STAMP_PREPARE)
+	$(ORFS) finish && $(MAKE) gds-patch; status=$$?; $(STAMP_RECORD) || status=1; exit $$status
 
 gds-patch-selftest:
 	tests/cases/gds_patch/selftest.sh

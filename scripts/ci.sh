@@ -103,6 +103,7 @@ step proofs env PROOF_DIR=build/ci/proofs tests/proofs/run.sh
 step handoff_selftest make handoff-selftest
 step closure_slack_selftest tests/cases/closure_slack/selftest.sh
 step eco_timing_selftest tests/cases/eco_timing/selftest.sh
+step flow_stamps_selftest env STAMPS_DIR=build/ci/flow_stamps tests/cases/flow_stamps/selftest.sh
 step bench_rev_b make bench-rev-b ECO_BUILD=build/ci/eco
 step bench_rev_c make bench-rev-c ECO_BUILD=build/ci/eco
 collect global_place
