@@ -73,7 +73,10 @@ release:
 
 # flow
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# the thread count of every stage. detailed routing holds about 45 GB whatever the count, and its
+# time falls with more threads (record of the end-of-line probe, "Memory of the whole design's first
+# pass")
+NUM_CORES ?= 14
 SIGNOFF_JOBS ?= 8
 FLOW_CONFIG ?= flow/config.mk
 FLOW_BUILD ?= build/pbch

@@ -209,5 +209,35 @@ Not tried
   the window's global route may have treated clock nets as signals.
 - A route of the whole design.
 
+Memory of the whole design's first pass
+---------------------------------------
+
+The first pass of full-a1 (12 threads) reached 16.5 GB at 10% of its workers and 30.3 GB at 20%,
+from 4.6 GB before routing, and its later passes stayed between 37 and 47 GB. To tell whether
+memory follows the thread count, ``scripts/drt_probe/memory.tcl`` ran the same first pass on the
+same global-routed database (the copy in ``build/a1e``) with 4 threads and was stopped at 20%:
+
+.. code-block:: text
+
+   threads   before routing   10% of pass 0   20% of pass 0   time to 20%
+   12        4.6 GB           16.5 GB         30.3 GB         4 min 33 s    (full-a1, route log)
+   4         3.0 GB           13.7 GB         28.0 GB         12 min 39 s   (this probe)
+
+   cd SCRATCH; GRT=5_1_grt.odb THREADS=4 OUT=t4 /usr/bin/time -v openroad -exit P/memory.tcl
+
+A third of the threads took 93% of the memory at 20%, so memory follows the work done and not
+the threads. The router cuts the die into clips of 7 x 7 global-routing cells (the grid is 615 x
+307 cells of 0.57 um, so 88 x 44 = 3,872 clips a pass) and runs them in batches of one colour of
+a checkerboard, up to 1,024 clips each (``BATCHSIZE`` of the router, which this OpenROAD does not
+expose). From the growth above, each clip keeps about 32 MB until its batch ends, which fits a
+routing grid of the clip and its 2 um halo on this kit's 36 nm M2 pitch; a batch of about 970
+clips then holds about 30 GB, and later batches reuse that memory without returning it. The
+memory is therefore set by the design's area and the router's batch, not by the violations or
+the thread count. The router's time does follow the threads (2.8 times as long to 20% with a
+third of them), so the flow now runs at 14 threads by default (``NUM_CORES`` of the Makefile,
+one short of the machine's 15 cores), at no cost in memory. Neither a smaller batch nor a smaller clip was tried: the first has no
+setting, and the second (``drt::step_dr`` takes the clip size) would hold about a quarter less
+per batch for a clip of 5 cells and change every pass's result.
+
 The probe's scripts are in ``scripts/drt_probe``. Their logs, reports and databases are not
 committed.
