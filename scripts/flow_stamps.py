@@ -39,7 +39,8 @@ OBJECTS = "objects/asap7/pbch/base"
 STAGES = [
     ("synth",
      ["rtl/*.sv", "constraints/*.sdc", "flow/config.mk"],
-     [RESULTS + "/1_*", RESULTS + "/mem*.json", OBJECTS + "/**", "synth.v"],
+     [RESULTS + "/1_*", RESULTS + "/mem*.json", RESULTS + "/clock_period.txt", OBJECTS + "/**",
+      "synth.v"],
      [RESULTS + "/1_synth.odb", RESULTS + "/1_synth.sdc", RESULTS + "/1_2_yosys.v"]),
     ("floorplan",
      ["flow/floorplan.tcl", "flow/scan_plan.tcl", "flow/macro_place.tcl", "flow/tapcell.tcl",
@@ -49,7 +50,7 @@ STAGES = [
     ("place",
      ["flow/pins.tcl", "flow/place.tcl", "flow/place_repair.tcl", "flow/scan_stitch.tcl",
       "flow/supply.tcl"],
-     [RESULTS + "/3_*", "placed.odb"],
+     [RESULTS + "/3_*", RESULTS + "/scan_chains.json", "placed.odb"],
      [RESULTS + "/3_place.odb", RESULTS + "/3_place.sdc"]),
     ("cts",
      ["flow/cts_stage.tcl", "flow/clock_tree.tcl", "flow/cts_post.tcl", "scripts/clock_cells.py"],
@@ -61,7 +62,7 @@ STAGES = [
      [RESULTS + "/5_1_grt.odb", RESULTS + "/5_1_grt.sdc"]),
     ("drt",
      [],
-     [RESULTS + "/5_2_*"],
+     [RESULTS + "/5_2_*", RESULTS + "/maze.log"],
      [RESULTS + "/5_2_route.odb"]),
     ("eco",
      ["flow/eco.tcl", "flow/eco_cells.tcl", "flow/eco_route.tcl", "scripts/eco_route_scratch.py",
@@ -149,7 +150,22 @@ def key_files(build, keys):
     return [os.path.join(build, key) for key in keys]
 
 
+def unassigned_results(build):
+    """Files of the results folder that no stage lists: their dates would be left as they are."""
+    listed = set()
+    for _, _, outputs, _ in STAGES:
+        listed.update(output_files(build, outputs))
+    found = [path for path in glob.glob(os.path.join(build, RESULTS, "**"), recursive=True)
+             if os.path.isfile(path)]
+    return sorted(set(found) - listed)
+
+
 def prepare(root, build, extra):
+    stray = unassigned_results(build)
+    if stray:
+        for path in stray:
+            print(f"flow_stamps: {os.path.relpath(path, build)} belongs to no stage")
+        raise SystemExit("flow_stamps: prepare stopped; move these files out of the results folder")
     hashes = stage_hashes(root, extra)
     now = time.time()
     matched = True

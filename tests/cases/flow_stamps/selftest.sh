@@ -2,7 +2,8 @@
 # self-test of the flow's content stamps (scripts/flow_stamps.py) on a copy of the checkout's
 # stage inputs and a build folder of empty stand-in outputs: a kept stage must be dated as up to
 # date, a changed hook must send its stage and every later one back to the epoch, a stage that was
-# not rewritten must not be stamped, and a file of flow/ that no stage lists must fail the check
+# not rewritten must not be stamped, a results file and a file of flow/ that no stage lists must
+# fail
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 work=${STAMPS_DIR:-build/flow_stamps_selftest}
@@ -63,6 +64,14 @@ write_stage "$results"/5_route.odb "$results"/5_route.sdc
 stamps record "$work/build" --extra "NUM_CORES=8" | tee "$work/record3.txt"
 grep -q "eco: stamped" "$work/record3.txt" || fail "the rewritten eco stage should be stamped"
 grep -q "finish: older than its inputs, not stamped" "$work/record3.txt" || fail "finish should not be stamped"
+
+# a results file that no stage lists stops prepare
+: > "$results"/stray.odb
+if stamps prepare "$work/build" --extra "NUM_CORES=8" > "$work/prepare3.txt" 2>&1; then
+  fail "a results file that no stage lists should stop prepare"
+fi
+grep -q "stray.odb belongs to no stage" "$work/prepare3.txt" || fail "prepare should name the stray file"
+rm "$results"/stray.odb
 
 # a file of flow/ that no stage lists fails the check
 : > "$work/root/flow/unlisted.tcl"

@@ -119,7 +119,10 @@ Open:
   chose separate tracks. No router setting that was tried removes them, less M2 wiring reduces
   them in proportion, and the second pass clears most. The fix that remains (keeping these
   masters out of synthesis, or a router that holds to the chosen access points) was not tried on
-  the whole design, and the memory is not explained.
+  the whole design. The memory is explained: the first pass held 28.0 GB at 20% of its clips
+  with 4 threads against 30.3 GB with 12, so it follows the router's batch of up to 1,024 clips
+  of about 32 MB each, which has no setting, and not the threads or the violations
+  (`runs/drt-probe.rst`). The flow therefore runs at 14 threads; a smaller batch was not tried.
 - The eco route reroutes kept nets where a new cell's pin needs them: three in revision B's
   `eco-b1` (one of them a clock leaf net) and three signal nets in `eco-b3`. Revision B's one
   window of about 615 nets took 100 minutes on one thread (`eco-b1`) and 11 minutes on eight
@@ -147,6 +150,7 @@ by side once the database is written.
 | step | contents | time (s) |
 |---|---|---|
 | `tools` | `scripts/check_tools.sh` | 0 |
+| `disk`, `disk_selftest` | `scripts/check_disk.sh`: at least 20 GB free under `build/` (CI stops here otherwise), and the same check failing on an impossible need | 0 |
 | `model` | the reference model's self-test | 5 |
 | `cases` | `make check-cases` | 10 |
 | `units` | `make unit` | 94 |
@@ -159,6 +163,7 @@ by side once the database is written.
 | `handoff_selftest` | self-test of the hand-off view check | 1 |
 | `closure_slack_selftest` | self-test of the closure slack report | 9 |
 | `eco_timing_selftest` | the late changes' timing stage stops on routed constraints without the leaf loop's bound, or with one that names other registers | 0 |
+| `flow_stamps_selftest` | the flow's content stamps on stand-in outputs: unchanged inputs keep every stage, a changed eco hook sends the eco stage and finish back, an output not rewritten is not stamped, a flow file that no stage lists fails | 3 |
 | `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 114 and 76 |
 | `global_place` | synthesis, floorplan and ORFS 3_1 to 3_3 | 1,395 |
 | `function` | `signoff run --only lock,design,bench,coverage,mutants` | 1,201 |
@@ -191,7 +196,18 @@ since it judges constraints and taps and leaves legal placement and slack to the
 (`signoff help early`). It does need the scan ports, which are stitched at the end of global
 placement.
 
-`make signoff` rebuilds everything from a clean checkout. For revision A (`make signoff-a`) it
+`make signoff` rebuilds everything from a clean checkout. Each stage of revision A's flow (synthesis,
+floorplan, placement, clock trees, global route, detailed route, eco stage, finish) is stamped by
+the content of its inputs (`scripts/flow_stamps.py`): the SHA-256 of the stage's source files, of
+the stamp of the stage before it, of the OpenROAD and Yosys versions, of the thread count and of
+the make variables given on the command line. Before the flow is called, a stage whose stamp
+matches is dated as up to date and every stage from the first that does not match as out of date,
+so a fresh checkout on a kept build folder resumes where the last run stopped, and a change to a
+hook that the flow's own date rules do not list (any of `flow/*.tcl`) rebuilds its stage and
+those after it. The stamps do not cover the revisions' builds (`eco/eco.mk`), which are rebuilt
+whole. All stages run at `NUM_CORES` threads, 14 by default: detailed routing holds about 45 GB
+whatever the thread count, since its memory follows the router's batch of clips, and its time
+falls with more threads (`runs/drt-probe.rst`). For revision A (`make signoff-a`) it
 runs the flow to GDS (`synth`, `floorplan`, `place`, `cts`, `route`, which ends with the eco stage
 and its new cells, and `finish`, whose GDS gets the database's wire ends that the flow's
 DEF-to-GDS merge drops drawn back in by `scripts/gds_wire_patch.py`), then `signoff run
