@@ -188,7 +188,9 @@ adjacent input pins of one cell (AO21x1, OA211x2, OR3x1) that the router's first
 M2 track, although pin access chose separate tracks. Each site counts three markers. The count
 does follow the M2 wiring that leaves those pins, so the statement above does not hold: the class
 fell 23% with the 27% lower M2 share. The second pass clears most of them, and the memory is not
-explained by them.
+explained by them. The same record's section "Memory of the whole design's first pass" explains
+it: the router keeps about 32 MB for each clip of a batch of up to 1,024 until the batch ends,
+whatever the thread count (28.0 GB at 20% of the first pass with 4 threads, 30.3 GB with 12).
 
 The later passes of full-p4c and full-a1:
 
