@@ -45,7 +45,7 @@ signed off with their release bars passing (`release-a1e`, `release-c2`), and B 
 | scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | 16 chains pass; pass | 16 chains pass; pass | own checks |
 | late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 314 added, 0 resized, 0 moved (314): **miss** | 11 added, 12 resized, 0 moved (23) | signoff-b4, signoff-c2 |
 | macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline and clock tree unchanged | ports, pins, pin order, outline unchanged | same |
-| CI at most 45 minutes | 1,702 s (28.4 min), 21 steps passed | | | CI of `de6906d` |
+| CI at most 45 minutes | 2,070 s (34.5 min, 4 flow threads, beside a flow run), 24 steps passed | | | CI of `ba4a9dc` |
 
 Sign-off runs: `signoff-a1e` (A, on `build/a1e`) and its release run `release-a1e`, `signoff-b4`
 (B, on `eco-b3`), and `signoff-c2` (C) and its release run `release-c2`, each by the `signoff` command of this machine (1.6d) with `--record`
@@ -149,34 +149,34 @@ by side once the database is written.
 
 | step | contents | time (s) |
 |---|---|---|
-| `tools` | `scripts/check_tools.sh` | 0 |
-| `disk`, `disk_selftest` | `scripts/check_disk.sh`: at least 20 GB free under `build/` (CI stops here otherwise), and the same check failing on an impossible need | 0 |
-| `model` | the reference model's self-test | 5 |
-| `cases` | `make check-cases` | 10 |
-| `units` | `make unit` | 94 |
-| `fourstate` | self-test of the four-state simulation | 23 |
-| `scan_shift_selftest` | self-test of the scan shift simulation | 11 |
+| `tools` | `scripts/check_tools.sh` | 1 |
+| `disk`, `disk_selftest` | `scripts/check_disk.sh`: at least 20 GB free under `build/` (CI stops here otherwise), and the same check failing on an impossible need | 0 and 0 |
+| `model` | the reference model's self-test | 6 |
+| `cases` | `make check-cases` | 8 |
+| `units` | `make unit` | 98 |
+| `fourstate` | self-test of the four-state simulation | 28 |
+| `scan_shift_selftest` | self-test of the scan shift simulation | 12 |
 | `gds_patch_selftest` | self-test of the GDS wire patch | 2 |
-| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 48 |
-| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 9 |
-| `proofs` | `tests/proofs/run.sh`: the three mutant proofs, each also failing on its spoilt copy of the RTL | 77 |
-| `handoff_selftest` | self-test of the hand-off view check | 1 |
-| `closure_slack_selftest` | self-test of the closure slack report | 9 |
+| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 49 |
+| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 11 |
+| `proofs` | `tests/proofs/run.sh`: the three mutant proofs, each also failing on its spoilt copy of the RTL | 105 |
+| `handoff_selftest` | self-test of the hand-off view check | 3 |
+| `closure_slack_selftest` | self-test of the closure slack report | 7 |
 | `eco_timing_selftest` | the late changes' timing stage stops on routed constraints without the leaf loop's bound, or with one that names other registers | 0 |
-| `flow_stamps_selftest` | the flow's content stamps on stand-in outputs: unchanged inputs keep every stage, a changed eco hook sends the eco stage and finish back, an output not rewritten is not stamped, a flow file that no stage lists fails | 3 |
-| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 114 and 76 |
-| `global_place` | synthesis, floorplan and ORFS 3_1 to 3_3 | 1,395 |
-| `function` | `signoff run --only lock,design,bench,coverage,mutants` | 1,201 |
-| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 274 |
-| `early` | `signoff run --early` on the global placement | 307 |
-| `floorplan` | `make check-floorplan`: outline, utilization, macros, pins, scan chains | 7 |
-| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 34 |
-| whole run | | 1,702 |
+| `flow_stamps_selftest` | the flow's content stamps on stand-in outputs: unchanged inputs keep every stage, a changed eco hook sends the eco stage and finish back, an output not rewritten is not stamped, a flow file that no stage lists fails | 4 |
+| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 128 and 103 |
+| `global_place` | synthesis, floorplan and ORFS 3_1 to 3_3 | 1,715 |
+| `function` | `signoff run --only lock,design,bench,coverage,mutants` | 1,280 |
+| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 323 |
+| `early` | `signoff run --early` on the global placement | 354 |
+| `floorplan` | `make check-floorplan`: outline, utilization, macros, pins, scan chains | 12 |
+| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 42 |
+| whole run | | 2,070 |
 
-The times are those of the CI run of commit `de6906d` on a clean clone with an empty HOME (21
-passed, 0 failed, 1,702 s), with `NUM_CORES=4` for the flow and `CI_JOBS=3` for the sign-off runs,
-while a sign-off run with 8 jobs shared the machine. The defaults are 8 and 6; with them, the
-CI run of commit `5ad8254` passed alone on the machine (21 passed, 0 failed, 1,785 s).
+The times are those of the CI run of commit `ba4a9dc` on a clean clone with an empty HOME (24
+passed, 0 failed, 2,070 s), with `NUM_CORES=4` for the flow and `CI_JOBS=3` for the sign-off runs,
+at the lowest scheduling priority beside a flow run of 14 threads. The defaults are 8 and 6; with
+them, the CI run of commit `5ad8254` passed alone on the machine (21 passed, 0 failed, 1,785 s).
 The short steps and the function checks run beside synthesis and global placement, so the whole
 run is about the global placement and the three placement checks after it.
 
