@@ -49,13 +49,15 @@ early: global-place
 
 # the whole sign-off from a clean checkout: revision A's flow to GDS, the command in both modes
 # at every corner and the project's own scripts (build/signoff_full/report.json holds A's
-# verdict), then revisions B and C: each one's synthesis, its eco on A's final database, its
-# sign-off run and own checks (eco/eco.mk; verdicts in build/rev_b/signoff and build/rev_c/signoff)
+# verdict), then revisions B and C: their synthesis and eco on A's final database side by side,
+# then each one's sign-off run and own checks (eco/eco.mk; verdicts in build/rev_b/signoff and
+# build/rev_c/signoff)
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-a || status=1; \
+	$(MAKE) --no-print-directory layout-revisions || status=1; \
 	for rev in b c; do \
-	  $(MAKE) --no-print-directory synth-rev-$$rev layout-rev-$$rev signoff-rev-$$rev || status=1; \
+	  $(MAKE) --no-print-directory signoff-rev-$$rev || status=1; \
 	done; \
 	exit $$status
 

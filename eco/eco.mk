@@ -11,7 +11,7 @@ eco_log = > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 
 .PHONY: rev-a rev-b rev-c bench-rev-a bench-rev-b bench-rev-c synth-rev-b synth-rev-c layout-rev-b layout-rev-c \
 	edits-rev-b edits-rev-b-selftest eco-timing-rev-b eco-timing-rev-c layout-finish-rev-b layout-finish-rev-c \
-	signoff-rev-b signoff-rev-c release-rev-b release-rev-c
+	signoff-rev-b signoff-rev-c release-rev-b release-rev-c layout-revisions
 
 # source copies: tracked files of HEAD, the eco configurations as they stand, then the patch
 rev-a rev-b rev-c: rev-%:
@@ -66,15 +66,32 @@ rev_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
 	DESIGN_CONFIG=$(call rev_work,$(1))/src/flow/config.mk WORK_HOME=$(call rev_work,$(1)) NUM_CORES=$(NUM_CORES)
 rev_time = /usr/bin/time -a -o $(call rev_work,$(1))/steps.txt -f "$(2): %e s, %M kB"
 
+# the revision's synthesis is kept when the content of its copy's sources is unchanged
+# (scripts/flow_stamps.py, as for revision A's stages)
 synth-rev-b synth-rev-c: synth-rev-%: rev-%
+	python3 scripts/flow_stamps.py prepare $(call rev_work,$*) --root $(call rev_work,$*)/src --extra 'NUM_CORES=$(NUM_CORES)'
 	$(call rev_time,$*,synth) $(call rev_orfs,$*) synth $(call eco_log,$(call rev_work,$*)/synth.log)
+	python3 scripts/flow_stamps.py record $(call rev_work,$*) --root $(call rev_work,$*)/src --extra 'NUM_CORES=$(NUM_CORES)'
+
+# both revisions' synthesis and layout side by side, each logged to ECO_BUILD/rev_X/layout.log;
+# their sign-off runs then follow one after the other, since each merges its record into
+# runs/signoff.csv
+layout-revisions:
+	mkdir -p $(call rev_work,b) $(call rev_work,c)
+	status=0; \
+	$(MAKE) --no-print-directory synth-rev-b layout-rev-b > $(call rev_work,b)/layout.log 2>&1 & pid_b=$$!; \
+	$(MAKE) --no-print-directory synth-rev-c layout-rev-c > $(call rev_work,c)/layout.log 2>&1 & pid_c=$$!; \
+	wait $$pid_b || { status=1; echo "revision B: synthesis or layout failed"; tail -n 20 $(call rev_work,b)/layout.log; }; \
+	wait $$pid_c || { status=1; echo "revision C: synthesis or layout failed"; tail -n 20 $(call rev_work,c)/layout.log; }; \
+	exit $$status
 
 # revision B's edits are written for A's netlist by scripts/eco_saturation_edits.py, which puts
 # the saturation on the nets where A forms the sums; revision C's come from the difference of the
 # two netlists (scripts/eco_patch_diff.py). the route of a window takes ECO_ROUTE_WINDOW_THREADS_X
-# threads (revision B's one window of about 600 nets took 100 minutes on one).
+# threads (revision B's one window of about 600 nets took 100 minutes on one and 11 on eight;
+# revision C's run eco-c2 was routed on one)
 ECO_ROUTE_WINDOW_THREADS_b ?= 8
-ECO_ROUTE_WINDOW_THREADS_c ?= 1
+ECO_ROUTE_WINDOW_THREADS_c ?= 8
 layout-rev-b layout-rev-c: layout-rev-%:
 	test -s $(call rev_results,$*)/1_2_yosys.v
 	test -s $(ECO_BASE_RESULTS)/6_final.odb

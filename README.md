@@ -204,8 +204,8 @@ the make variables given on the command line. Before the flow is called, a stage
 matches is dated as up to date and every stage from the first that does not match as out of date,
 so a fresh checkout on a kept build folder resumes where the last run stopped, and a change to a
 hook that the flow's own date rules do not list (any of `flow/*.tcl`) rebuilds its stage and
-those after it. The stamps do not cover the revisions' builds (`eco/eco.mk`), which are rebuilt
-whole. All stages run at `NUM_CORES` threads, 14 by default: detailed routing holds about 45 GB
+those after it. Each revision's synthesis is stamped the same way on its patched copy; its eco,
+timing stage, finish and sign-off run are redone on every call. All stages run at `NUM_CORES` threads, 14 by default: detailed routing holds about 45 GB
 whatever the thread count, since its memory follows the router's batch of clips, and its time
 falls with more threads (`runs/drt-probe.rst`). For revision A (`make signoff-a`) it
 runs the flow to GDS (`synth`, `floorplan`, `place`, `cts`, `route`, which ends with the eco stage
@@ -217,7 +217,10 @@ the final netlist through every chain and the four-state reset simulation. For r
 it then runs, each in a copy of the sources with its patch (`eco/eco.mk`): the revision's
 synthesis (`synth-rev-b`), the functional eco on A's final database and the revision's GDS
 (`layout-rev-b`, which ends with the timing stage, the final report and the GDS), and its sign-off run (`signoff/pbch_eco1.toml` or `pbch_eco2.toml`, with A's
-final database as the `[frozen]` start) and own checks (`signoff-rev-b`); likewise for C. It takes
+final database as the `[frozen]` start) and own checks (`signoff-rev-b`); likewise for C. The
+two revisions' synthesis and layout run side by side (`layout-revisions`, logs in
+`build/rev_b/layout.log` and `build/rev_c/layout.log`), and their sign-off runs one after the
+other, since each merges its record into `runs/signoff.csv`. It takes
 several hours: A's flow about 6 hours with detailed routing at 48 GB, each revision about 1 to
 3 hours, and each sign-off run about 70 minutes alone. `make release` runs the release bars on
 the three configurations. The stages have targets of their own, as do the own checks
