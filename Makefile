@@ -138,10 +138,12 @@ cts-tree: place
 	CHECK_ODB=$(FLOW_RESULTS)/4_1_tree.odb CHECK_SDC=constraints/func.sdc CHECK_CLOCK_LAYER=M5 \
 	  openroad -exit -no_splash -threads 4 scripts/check_clock_tree.tcl
 
-# global route with repair, then detailed route
+# global route with repair, then detailed route, then the eco stage (the flow runs it ahead of the
+# filler cells); each is stamped as it ends, so that a stop in a later one keeps it
 route: cts
 	$(STAMP_PREPARE)
-	$(ORFS) route; status=$$?; $(STAMP_RECORD) || status=1; exit $$status
+	$(ORFS) grt && $(STAMP_RECORD) && $(ORFS) 5_2_route && $(STAMP_RECORD) && $(ORFS) route; \
+	  status=$$?; $(STAMP_RECORD) || status=1; exit $$status
 
 # the eco stage on the routed database (flow/eco.tcl), then filler cells
 eco:
