@@ -237,3 +237,15 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      - 0 from the router and the routing check; deck: no judged marker in the sampled windows
      - 19,828 (sign-off)
      - ``eco-revisions.rst``
+   * - full-a2
+     - ``0372a3f`` (flow of ``16f7843``)
+     - 4
+     - ``make signoff`` from a clean clone, 14 threads: synthesis (netlist identical to full-a1's) to GDS and ``signoff-a2`` (SIGNOFF PASS, own checks pass); figures from sign-off
+     - 137,104 (synthesis)
+     - +17.4
+     - 0
+     - +11.6
+     - 0
+     - 0 from the router and the routing check
+     - 19,837 (sign-off)
+     - ``full-a2.rst``

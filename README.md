@@ -23,7 +23,9 @@ since its eco adds 314 cells against the specification's 300. Three attempts mis
 (327, 437 and 314 cells), and by the reasoning in `runs/eco-revisions.rst` any eco of this change
 on A's netlist needs 312 or more. Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C
 signed off with their release bars passing (`release-a1e`, `release-c2`), and B as it stood then
-(`eco-b2`, 437 cells), not signed off. B's run `eco-b3` came after the release.
+(`eco-b2`, 437 cells), not signed off. B's run `eco-b3` came after the release. From a clean
+checkout, `make signoff` has signed off revision A (run `full-a2`, sign-off run `signoff-a2`:
+SIGNOFF PASS, own checks pass); its revisions B and C have not yet run (under Open).
 
 | target (specification) | A | B | C | run, commit |
 |---|---|---|---|---|
@@ -47,7 +49,7 @@ signed off with their release bars passing (`release-a1e`, `release-c2`), and B 
 | macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline and clock tree unchanged | ports, pins, pin order, outline unchanged | same |
 | CI at most 45 minutes | 2,070 s (34.5 min, 4 flow threads, beside a flow run), 24 steps passed | | | CI of `ba4a9dc` |
 
-Sign-off runs: `signoff-a1e` (A, on `build/a1e`) and its release run `release-a1e`, `signoff-b4`
+Sign-off runs: `signoff-a2` (A from a clean checkout, run `full-a2`; items in `runs/signoff-a2-items.csv`, its record rows not merged into `runs/signoff.csv`, which keeps those of `signoff-a1e`), `signoff-a1e` (A, on `build/a1e`) and its release run `release-a1e`, `signoff-b4`
 (B, on `eco-b3`), and `signoff-c2` (C) and its release run `release-c2`, each by the `signoff` command of this machine (1.6d) with `--record`
 (`runs/signoff.csv`). Run `full-a1e` is run `full-a1` (RTL `0372a3f`, flow of `a822b81` and
 `c6990c6` to detailed route) with its eco stage and finish redone by the flow of `1e84d99`; its
@@ -109,10 +111,18 @@ Open:
   estimate to the extraction about 7 ps.
 - Run full-a1e comes from full-a1's detailed route, whose global-route database had its trunk rule
   narrowed to minimum width by a script that is not committed, before detailed routing. The
-  committed tree stage now creates that rule directly, so `make signoff` from a clean checkout
-  builds the same flow, but it has not been run end to end as one command on this RTL; its stages
-  were run one by one (records in `runs/`).
-- Detailed routing of the whole design takes 2 h 28 min at 48.6 GB, the machine's whole memory.
+  committed tree stage now creates that rule directly. `make signoff` has not yet completed as
+  one command: run `full-a2` (`make signoff NUM_CORES=14 SIGNOFF_JOBS=14` on a clean clone of
+  `16f7843`, `runs/full-a2.rst`) synthesized a netlist identical to full-a1's and went through
+  placement, the trees, global route and detailed route (0 violations after 1 h 39 min)
+  and then its eco stage (setup +11.7 ps at the flow's extraction, nothing to swap; 9 new cells)
+  and finish to GDS. Its sign-off run `signoff-a2` gives SIGNOFF PASS (setup +17.4 ps, hold
+  +11.6 ps) and every own check passes (clk 316.0 ps, skew 39.0 ps), so `make signoff-a` from a
+  clean checkout is signed off, in 5 h 9 min. Revisions B and C on it have not run: their
+  synthesis had started at the landing. The stages are stamped, so `make signoff` on the same
+  build folder goes on from there.
+- Detailed routing of the whole design took 2 h 28 min at 48.6 GB in full-a1 (12 threads) and
+  1 h 39 min at 48.9 GB in full-a2 (14 threads), the machine's whole memory.
   The M2 end-of-line keep-outs of its first pass (12,903 in full-a1) were traced on two 30 um
   windows (`runs/drt-probe.rst`): the router puts the V1 vias of two adjacent input pins of one
   cell (AO21x1, OA211x2, OR3x1) on one M2 track, 26 nm apart against 31 nm, although pin access
@@ -221,8 +231,9 @@ final database as the `[frozen]` start) and own checks (`signoff-rev-b`); likewi
 two revisions' synthesis and layout run side by side (`layout-revisions`, logs in
 `build/rev_b/layout.log` and `build/rev_c/layout.log`), and their sign-off runs one after the
 other, since each merges its record into `runs/signoff.csv`. It takes
-several hours: A's flow about 6 hours with detailed routing at 48 GB, each revision about 1 to
-3 hours, and each sign-off run about 70 minutes alone. `make release` runs the release bars on
+several hours: A's flow to the end of detailed routing about 3 h 45 min at 14 threads (run
+`full-a2`; detailed routing 1 h 39 min at 48.9 GB), then its eco stage and finish, each revision
+about 1 to 2 hours, and each sign-off run about 70 minutes alone. `make release` runs the release bars on
 the three configurations. The stages have targets of their own, as do the own checks
 (`check-utilization-start`, `check-utilization`, `check-slvt`, `check-clock-tree`, `scan-shift`,
 `fourstate`) and their self-tests. Other targets: `make bench`, `make mutants`, `make cases`,
