@@ -1,5 +1,5 @@
-Late changes on the base revision's final database (eco-c1, eco-b1, eco-b2, eco-c2, eco-b3)
-===========================================================================================
+Late changes on the base revision's final database (eco-c1, eco-b1, eco-b2, eco-c2, eco-b3, eco-b4, eco-c3)
+=========================================================================================================
 
 Revisions B and C are each revision A's final database (run full-a1e, ``build/a1e``) with its own
 functional eco, made by ``make layout-rev-b`` and ``make layout-rev-c`` of ``d0f414d``
@@ -342,6 +342,117 @@ beside other runs): ``SIGNOFF PASS pbch_eco2: 29 passed`` with the release bars.
 Items of each run are in ``runs/signoff-b2-items.csv``, ``runs/signoff-b3-items.csv``,
 ``runs/signoff-b4-items.csv`` and ``runs/signoff-c2-items.csv``, and the last run of each configuration is its row in
 ``runs/signoff.csv``.
+
+On the base of a clean checkout (eco-b4, eco-c3)
+------------------------------------------------
+
+``make signoff`` of ``1c2833a`` (run full-a2 continued, ``runs/full-a2.rst``) built both
+revisions again on full-a2's final database, side by side (``layout-revisions``, 14 threads
+named, each revision's eco route window on 8), and then signed each off with ``-j 12``. The
+revisions' synthesis ran beside A's sign-off run (``make synth-rev-b synth-rev-c``, 37 minutes,
+kept by its stamps). The steps of each, from ``steps.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - eco-b4
+     - eco-c3
+   * - edits, with the random-pattern check
+     - 1 min 55 s, 1.1 GB
+     - -
+   * - eco patch, with the whole-netlist proof
+     - 10 min 21 s, 2.6 GB
+     - 12 min 5 s, 2.6 GB
+   * - eco route (one window on 8 threads)
+     - 20 min 53 s, 12.5 GB (window 939 s)
+     - 17 min 59 s, 9.0 GB (window 768 s)
+   * - timing stage
+     - 5 min 5 s, 3.6 GB
+     - 5 min 15 s, 3.6 GB
+   * - final report
+     - 12 min 28 s, 5.2 GB
+     - 13 min 7 s, 5.2 GB
+   * - GDS merge
+     - 35 s, 1.2 GB
+     - 32 s, 1.2 GB
+
+The two routes ran at the same time, 16 router threads on 15 cores, beside the hand-off views of
+A; eco-b3 alone took 11 minutes for its window, eco-c2 on one thread 17 minutes.
+
+.. code-block:: text
+
+   eco-b4: 314 cells added (OR2x2 288, NOR2x2 16, NOR3x2 8, NAND2x2 1, NAND2x1 1), 0 removed, 0 resized, 0 moved
+           nets to route: 613 (1673 pins); largest legalization move 1.991 um; cec: equivalent
+           eco_route: 618 nets routed (5 of them kept nets routed again), 1 windows, no marker
+           eco_route: 5 kept nets routed again: _044410_ _102403_ _131569_ _132175_ clktree_clk_g665_leaf2_net
+           eco_route_compare: 152096 nets compared, 0 changed; 618 of 618 routed nets have wires
+   eco-c3: 11 cells added (3 registers), 1 removed, 0 resized, 0 moved
+           nets to route: 29 (329 pins); largest legalization move 8.935 um; cec: equivalent
+           eco_route: 32 nets routed (3 of them kept nets routed again), 1 windows, no marker
+           eco_route: 3 kept nets routed again: net21346 u_ctrl.u_status_gate.enable net18849
+   timing stage of both: before and after, worst slack max 17.40, min 11.62 (flow's extraction);
+           nothing to swap
+
+Revision B's edits on full-a2's netlist are those of eco-b3: the same 314 cells. One of the kept
+nets that the eco route took up again is a leaf net of the ``clk`` tree
+(``clktree_clk_g665_leaf2_net``), where a new cell's pin needed its track; its cells and
+connections are unchanged, sign-off's ``frozen`` item ``clock_tree`` reads 0 changes, and the own
+clock check reads the same insertion and skew as A, but its wires differ from A's.
+
+Leaf loop (``scripts/closure_slack.tcl``, each final database with the flow's extraction, SS,
+``func``):
+
+.. code-block:: text
+
+   stage              endpoints   A (full-a2)   B (eco-b4)   C (eco-c3)
+   candidate update         288      126.7 ps      35.3 ps     126.7 ps  B: u_dec.metric[0][19] from u_dec.g_betal[1].bits[0][0]
+   penalty sum               88      144.3 ps     144.3 ps     144.3 ps
+   pruning compare          120      287.9 ps     287.5 ps     287.9 ps
+
+On this base the patch spends 91.4 ps of the candidate update's reserve (92.5 ps on full-a1e) and
+keeps 35.3 ps.
+
+Sign-off runs, both by ``make signoff`` with ``--record``:
+
+- ``signoff-b5`` on eco-b4: SIGNOFF OPEN pbch_eco1, 27 passed, open: goals
+  (``eco_cells_changed`` 314 against 300, from 314 cells added, 0 resized and 0 moved); setup
+  +17.4 ps at SS on revision A's worst path (``u_dec.u_seq.op_stage_hot[5]`` to
+  ``u_dec.landing_b[219]``), hold +11.6 ps at FF, 0 slew pins over (worst 265 ps at SS), clock
+  slew 52.1 ps at TT, clk port skew 11.4 ps, drop 1.31% (VSS) and 0.98% (VDD), power 57.62 mW;
+  frozen: ports, pins, pin order, outline and clock tree unchanged; equivalence passes; mutants
+  100% (control 85%); lines and branches 100%. ``lock`` was not applicable, since the
+  revision's copy had no locked limits beside it; ``signoff lock`` in that copy afterwards gave
+  LOCK PASS.
+- ``signoff-c3`` on eco-c3: SIGNOFF PASS pbch_eco2, 29 passed, ``lock`` included; setup +17.4 ps
+  at SS on A's worst path, hold +11.6 ps at FF, 0 slew pins over (worst 265 ps at SS), clock slew
+  44.4 ps at TT, clk port skew 11.4 ps, drop 1.31% (VSS) and 0.98% (VDD), power 57.71 mW;
+  ``eco_cells_changed`` 11 (11 added, 1 removed, 0 resized, 0 moved; at most 300); frozen: ports,
+  pins, pin order and outline unchanged; equivalence passes; mutants 100% (control 85%); lines and
+  branches 100%.
+
+Clock slew at TT is 52.1 ps on A and B (limit 60 ps) at ``u_ring.status_copy[33]``, the far sink
+of the ``ring_clk`` leaf net ``clktree_ring_clk_g674_leaf4_net`` (27 sinks on a BUFx12f, the
+sink 26.5 um from the driver); full-a1e read 37.7 ps. Revision C adds one register to that leaf,
+so its eco route wires the net again, and C reads 44.4 ps at another pin: the 52.1 ps follows
+full-a2's routing of this one net, not its load. It was not traced further.
+
+Own checks, run by the same command:
+
+.. code-block:: text
+
+   revision  start    final    SLVT (cells)  clk latest / skew   ring_clk latest / skew  scan shift  four-state
+   A (a2)    45.56%   41.07%   10.41%        316.0 / 39.0 ps     125.5 / 22.5 ps         16 chains   pass
+   B (b4)    45.55%   41.13%   10.60%        316.0 / 39.0 ps     125.5 / 22.5 ps         16 chains   pass
+   C (c3)    45.45%   41.07%   10.41%        316.0 / 39.0 ps     117.6 / 14.6 ps         16 chains   pass
+
+Revision C's ``ring_clk`` reads 117.6 ps and 14.6 ps of skew against A's 125.5 ps and 22.5 ps,
+from the same leaf net routed again. ``make signoff`` ended with status 0 after 4 h 1 min in
+all (A's sign-off run and own checks, both revisions' layouts side by side, then the two sign-off
+runs with their own checks).
+
+Items are in ``runs/signoff-b5-items.csv`` and ``runs/signoff-c3-items.csv``, and the rows of
+``runs/signoff.csv`` for ``pbch_eco1`` and ``pbch_eco2`` are these runs' records.
 
 Earlier runs on eco-b1 and eco-c1
 ---------------------------------

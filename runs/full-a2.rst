@@ -175,5 +175,65 @@ The own checks all pass:
 So ``make signoff-a`` from a clean checkout gives SIGNOFF PASS for ``pbch`` with every own check
 passing, in 5 h 9 min from an empty build folder. The ``clk`` insertion is 316.0 ps against the
 300 ps build target (full-a1e 309.1 ps). ``make signoff`` then went on to revisions B and C on
-this database. Their synthesis had started when this record was written; their layouts and
-sign-off runs have not run.
+this database; that first session ended during their synthesis.
+
+``make signoff`` continued (signoff-a3, eco-b4, eco-c3)
+-------------------------------------------------------
+
+The same command, ``make signoff NUM_CORES=14 SIGNOFF_JOBS=12``, ran again in the same clone,
+brought to ``1c2833a``, on the kept build folder. Since ``16f7843`` only the Makefile's targets
+(revisions side by side, stamps at global and detailed route), the stamp script and records had
+changed; no flow hook, RTL or constraint. Every stage of A was kept by its content stamp (synthesis to finish; the
+finish target merges the GDS again, since the flow's GDS rule always runs, and the wire patch
+rewrote a GDS of the same size). The two revisions' synthesis ran beside the sign-off of A by
+``make synth-rev-b synth-rev-c`` (37 minutes, stamped), so that ``layout-revisions`` kept it.
+The clone had a link to the locked limits beside it this time.
+
+- ``signoff-a3`` (A, ``-j 12``, about 53 minutes): ``SIGNOFF PASS pbch: 28 passed``, every item
+  equal to signoff-a2's except ``lock``, which now passes (``signoff-a3-items.csv``); the own
+  checks pass with the figures above. Its ``--record`` rows are those of ``runs/signoff.csv``.
+- ``layout-revisions``, B and C side by side on A's final database (56 minutes): revision B
+  (run eco-b4) and revision C (run eco-c3), recorded in ``eco-revisions.rst``.
+- ``signoff-b5`` and ``signoff-c3``, one after the other, with their own checks, also recorded in
+  ``eco-revisions.rst``.
+
+Leaf loop and macro reads on the final database of full-a2 (``scripts/closure_slack.tcl`` with
+``6_final.spef``, SS, ``func``):
+
+.. code-block:: text
+
+   worst setup slack of the design 17.4 ps
+   stage              endpoints  slack ps  endpoint / startpoint
+   candidate update         288     126.7  u_dec.metric[0][23] from u_dec.g_betal[1].bits[0][0]
+   penalty sum               88     144.3  u_dec.penalty[0][31] from u_dec.landing_b[72]
+   pruning compare          120     287.9  u_dec.u_sort.beats_q[70] from u_dec.cand_metric[48]
+
+   macro                    endpoints  slack as timed  with the read x 1.387 (SS/TT of the cells)
+   u_dec.u_llr_a.u_macro          256     576.1         513.6      (crossbar, to u_dec.landing_a)
+   u_dec.u_llr_b.u_macro          256     720.5         658.0      (crossbar, to u_dec.landing_b)
+   u_dec.u_psum.u_macro          1024     609.7         547.1
+   u_llr0.u_macro                  64     737.9         675.3
+   u_llr1.u_macro                  64     866.5         804.0
+   u_tone_b0_data0.u_macro         64     668.8         606.3
+   u_tone_b0_data1.u_macro         64     752.0         689.4
+   u_tone_b0_dmrs.u_macro          64     763.3         700.7
+   u_tone_b1_data0.u_macro         64     669.3         606.7
+   u_tone_b1_data1.u_macro         64     761.2         698.6
+   u_tone_b1_dmrs.u_macro          64     871.0         808.5
+
+Every stage of the leaf loop keeps more than the 80 ps that the late changes need. The SRAM timing
+views are typical only, so every slack through a macro is an estimate; with the read delay scaled
+by the cells' SS-to-TT ratio the worst macro path keeps 513.6 ps.
+
+Hand-off views of A (``make handoff``, 3 jobs of 2 threads, 10 min 34 s, then
+``make handoff-figures``): ``handoff_check: PASS 14 views``; the figures are the A rows of
+``doc/integration.rst``.
+
+Memory beside the sign-off runs. A sign-off run of this design holds 15 to 18 GB in its main
+process. The first release run of A (``signoff run signoff/pbch.toml --release``, 4 jobs)
+ran beside revision B's sign-off run and both revisions' hand-off views; memory and the 15 GB of
+swap filled, the four hand-off constraint sessions were stopped to make room (and later run
+again), and the kernel still ended the release run for lack of memory after 74 minutes, at
+15.0 GB. Its verdict is therefore none. ``release-a3`` ran afterwards, with ``-j 12``, beside nothing but the own
+checks and hand-off figures, and took 60 minutes at a peak of 17.8 GB: ``SIGNOFF PASS pbch: 29 passed`` with the
+release bars, its ``record`` check finding the 20 recorded figures of signoff-a3 again.

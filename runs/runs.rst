@@ -249,3 +249,27 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      - 0 from the router and the routing check
      - 19,837 (sign-off)
      - ``full-a2.rst``
+   * - eco-b4
+     - ``0372a3f`` with ``eco/rev_b.patch``
+     - 4
+     - revision B on full-a2's final database by ``make signoff`` of ``1c2833a``: edits (314 cells), eco route on 8 threads, timing stage (nothing to swap), final report, GDS and ``signoff-b5`` (SIGNOFF OPEN, 314 cells against 300); figures from sign-off
+     - 137,106 (synthesis, sign-off count)
+     - +17.4
+     - 0
+     - +11.6
+     - 0
+     - 0 from the router and the routing check
+     - 19,867 (sign-off)
+     - ``eco-revisions.rst``
+   * - eco-c3
+     - ``0372a3f`` with ``eco/rev_c.patch``
+     - 4
+     - revision C on full-a2's final database by ``make signoff`` of ``1c2833a``: eco patch (11 cells added, 1 removed), eco route on 8 threads, timing stage (nothing to swap), final report, GDS and ``signoff-c3`` (SIGNOFF PASS); figures from sign-off
+     - 136,470 (synthesis, sign-off count)
+     - +17.4
+     - 0
+     - +11.6
+     - 0
+     - 0 from the router and the routing check
+     - 19,839 (sign-off)
+     - ``eco-revisions.rst``
