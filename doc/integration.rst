@@ -42,14 +42,17 @@ revision letter and the run that made them.
      - database
      - state
    * - A
-     - final database of run ``full-a1e``
-     - signed off: run ``signoff-a1e``, SIGNOFF PASS; own checks pass
+     - final database of run ``full-a2`` (``make signoff`` from a clean checkout)
+     - signed off: run ``signoff-a3``, SIGNOFF PASS; own checks pass
    * - B
-     - final database of run ``eco-b3``: A's final database with the eco of late change 1 (no cell swapped by the late changes' timing stage)
-     - not signed off: run ``signoff-b4`` gives SIGNOFF OPEN, every check passing (setup +3.6 ps at SS), with the goal of at most 300 cells changed open at 314 (314 added); own checks pass
+     - final database of run ``eco-b4``: A's final database with the eco of late change 1 (no cell swapped by the late changes' timing stage)
+     - not signed off: run ``signoff-b5`` gives SIGNOFF OPEN, every check passing (setup +17.4 ps at SS), with the goal of at most 300 cells changed open at 314 (314 added); own checks pass
    * - C
-     - final database of run ``eco-c2``: A's final database with the eco of late change 2 and the late changes' timing stage
-     - signed off: run ``signoff-c2``, SIGNOFF PASS; own checks pass
+     - final database of run ``eco-c3``: A's final database with the eco of late change 2 (no cell swapped by the late changes' timing stage)
+     - signed off: run ``signoff-c3``, SIGNOFF PASS; own checks pass
+
+Release 1.0 was handed over from the earlier runs ``full-a1e``, ``eco-b2`` and ``eco-c2``; the
+figures below are those of the runs above.
 
 Views
 =====
@@ -170,189 +173,189 @@ to the first synchronizer stage.
    * - A
      - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
      - ``clk``
-     - 227.0
-     - 129.6
-     - 74.4
-     - 171.4
-     - 146.1
-     - 139.0
+     - 224.5
+     - 118.5
+     - 60.3
+     - 184.2
+     - 151.9
+     - 141.6
    * - A
      - ``res_ready``
      - ``clk``
-     - 73.4
-     - 38.8
-     - 18.0
-     - 165.5
-     - 140.5
-     - 128.7
+     - 85.0
+     - 49.9
+     - 28.2
+     - 153.3
+     - 130.8
+     - 120.5
    * - A
      - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``ring_clk``
-     - 320.6
-     - 226.2
-     - 183.7
-     - 17.7
-     - 22.9
-     - 27.0
+     - 326.3
+     - 231.9
+     - 191.0
+     - 16.8
+     - 22.6
+     - 26.7
    * - A
      - ``scan_in[14:0]``
      - ``clk``
-     - -25.6
-     - -10.5
-     - -10.3
-     - 205.6
-     - 164.7
-     - 146.8
+     - -22.9
+     - -7.6
+     - -7.6
+     - 207.3
+     - 166.2
+     - 148.1
    * - A
      - ``scan_in[15]``
      - ``ring_clk``
-     - 56.6
-     - 52.5
-     - 46.6
-     - -17.3
-     - -23.3
-     - -21.1
+     - 59.3
+     - 54.5
+     - 48.2
+     - -20.2
+     - -25.5
+     - -22.8
    * - A
      - ``rst_n``
      - ``clk``
-     - -189.7
-     - -159.4
-     - -143.2
-     - none
-     - none
-     - none
-   * - A
-     - ``ring_rst_n``
-     - ``ring_clk``
-     - -53.9
-     - -44.4
-     - -38.5
-     - none
-     - none
-     - none
-   * - B
-     - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
-     - ``clk``
-     - 226.9
-     - 129.6
-     - 74.4
-     - 171.4
-     - 146.1
-     - 139.1
-   * - B
-     - ``res_ready``
-     - ``clk``
-     - 73.3
-     - 38.8
-     - 18.0
-     - 165.5
-     - 140.5
-     - 128.7
-   * - B
-     - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
-     - ``ring_clk``
-     - 320.6
-     - 226.2
-     - 183.7
-     - 17.7
-     - 22.9
-     - 27.0
-   * - B
-     - ``scan_in[14:0]``
-     - ``clk``
-     - -25.6
-     - -10.5
-     - -10.3
-     - 205.6
-     - 164.7
-     - 146.8
-   * - B
-     - ``scan_in[15]``
-     - ``ring_clk``
-     - 56.6
-     - 52.5
-     - 46.6
-     - -17.3
-     - -23.3
-     - -21.1
-   * - B
-     - ``rst_n``
-     - ``clk``
-     - -189.9
+     - -191.2
      - -159.5
-     - -143.3
+     - -142.8
+     - none
+     - none
+     - none
+   * - A
+     - ``ring_rst_n``
+     - ``ring_clk``
+     - -53.2
+     - -44.0
+     - -38.3
+     - none
+     - none
+     - none
+   * - B
+     - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
+     - ``clk``
+     - 224.5
+     - 118.5
+     - 60.3
+     - 184.2
+     - 152.0
+     - 141.7
+   * - B
+     - ``res_ready``
+     - ``clk``
+     - 84.9
+     - 49.8
+     - 28.2
+     - 153.4
+     - 130.8
+     - 120.6
+   * - B
+     - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - ``ring_clk``
+     - 326.3
+     - 231.9
+     - 191.0
+     - 16.8
+     - 22.6
+     - 26.7
+   * - B
+     - ``scan_in[14:0]``
+     - ``clk``
+     - -22.9
+     - -7.6
+     - -7.7
+     - 207.4
+     - 166.2
+     - 148.1
+   * - B
+     - ``scan_in[15]``
+     - ``ring_clk``
+     - 59.3
+     - 54.5
+     - 48.2
+     - -20.2
+     - -25.5
+     - -22.8
+   * - B
+     - ``rst_n``
+     - ``clk``
+     - -191.4
+     - -159.6
+     - -142.9
      - none
      - none
      - none
    * - B
      - ``ring_rst_n``
      - ``ring_clk``
-     - -53.9
-     - -44.4
-     - -38.5
+     - -53.2
+     - -44.0
+     - -38.3
      - none
      - none
      - none
    * - C
      - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
      - ``clk``
-     - 226.8
-     - 129.6
-     - 74.4
-     - 171.4
-     - 146.1
-     - 139.1
+     - 224.5
+     - 118.5
+     - 60.3
+     - 184.2
+     - 152.0
+     - 141.7
    * - C
      - ``res_ready``
      - ``clk``
-     - 73.3
-     - 38.8
-     - 18.0
-     - 165.5
-     - 140.5
-     - 128.7
+     - 84.9
+     - 49.8
+     - 28.2
+     - 153.3
+     - 130.8
+     - 120.5
    * - C
      - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``ring_clk``
-     - 331.3
-     - 233.8
-     - 189.2
-     - 17.8
-     - 23.0
-     - 27.0
+     - 335.4
+     - 238.3
+     - 195.6
+     - 16.7
+     - 22.6
+     - 26.7
    * - C
      - ``scan_in[14:0]``
      - ``clk``
-     - -25.6
-     - -10.5
-     - -10.3
-     - 205.6
-     - 164.7
-     - 146.8
+     - -22.9
+     - -7.6
+     - -7.6
+     - 207.4
+     - 166.2
+     - 148.1
    * - C
      - ``scan_in[15]``
      - ``ring_clk``
-     - 56.5
-     - 52.5
-     - 46.6
-     - -17.2
-     - -23.3
-     - -21.0
+     - 59.3
+     - 54.5
+     - 48.2
+     - -20.2
+     - -25.5
+     - -22.7
    * - C
      - ``rst_n``
      - ``clk``
-     - -189.7
-     - -159.3
-     - -143.2
+     - -191.2
+     - -159.5
+     - -142.8
      - none
      - none
      - none
    * - C
      - ``ring_rst_n``
      - ``ring_clk``
-     - -54.0
-     - -44.4
-     - -38.5
+     - -53.2
+     - -44.0
+     - -38.3
      - none
      - none
      - none
@@ -369,93 +372,93 @@ to the first synchronizer stage.
    * - A
      - ``tone_tready``
      - ``clk``
-     - 489.8
-     - 382.5
-     - 322.7
+     - 500.5
+     - 392.3
+     - 332.1
    * - A
      - ``res_data``, ``res_valid``
      - ``clk``
-     - 633.8
-     - 469.6
-     - 377.5
+     - 561.5
+     - 421.7
+     - 344.8
    * - A
      - ``ring_so``
      - ``ring_clk``
-     - 208.6
-     - 151.0
-     - 119.2
+     - 209.6
+     - 151.5
+     - 119.4
    * - A
      - ``scan_out[14:0]``
      - ``clk``
-     - 501.9
-     - 407.7
-     - 357.5
+     - 474.1
+     - 376.7
+     - 324.6
    * - A
      - ``scan_out[15]``
      - ``ring_clk``
-     - 241.3
-     - 193.4
-     - 167.7
+     - 235.5
+     - 186.7
+     - 160.9
    * - B
      - ``tone_tready``
      - ``clk``
-     - 489.8
-     - 382.5
-     - 322.8
+     - 500.5
+     - 392.4
+     - 332.1
    * - B
      - ``res_data``, ``res_valid``
      - ``clk``
-     - 633.8
-     - 469.7
-     - 377.6
+     - 561.6
+     - 421.7
+     - 344.9
    * - B
      - ``ring_so``
      - ``ring_clk``
-     - 208.6
-     - 151.0
-     - 119.2
+     - 209.6
+     - 151.5
+     - 119.4
    * - B
      - ``scan_out[14:0]``
      - ``clk``
-     - 502.0
-     - 407.7
-     - 357.6
+     - 474.1
+     - 376.7
+     - 324.7
    * - B
      - ``scan_out[15]``
      - ``ring_clk``
-     - 241.3
-     - 193.4
-     - 167.7
+     - 235.6
+     - 186.9
+     - 161.0
    * - C
      - ``tone_tready``
      - ``clk``
-     - 489.8
-     - 382.5
-     - 322.8
+     - 500.5
+     - 392.3
+     - 332.1
    * - C
      - ``res_data``, ``res_valid``
      - ``clk``
-     - 633.8
-     - 469.7
-     - 377.6
+     - 561.6
+     - 421.7
+     - 344.9
    * - C
      - ``ring_so``
      - ``ring_clk``
-     - 208.7
-     - 151.0
-     - 119.2
+     - 209.6
+     - 151.5
+     - 119.4
    * - C
      - ``scan_out[14:0]``
      - ``clk``
-     - 502.0
-     - 407.7
-     - 357.6
+     - 474.1
+     - 376.7
+     - 324.7
    * - C
      - ``scan_out[15]``
      - ``ring_clk``
-     - 242.5
-     - 194.3
-     - 168.4
+     - 237.9
+     - 189.0
+     - 162.9
 
 Clocks
 ======
@@ -501,127 +504,127 @@ arrival at each sink. The mean is the reference of the port budgets.
      - mean
      - latest
    * - A
-     - full-a1e
+     - full-a2
      - ``clk``
      - SS
      - 14,044
-     - 263.3
-     - 285.7
-     - 309.1
+     - 265.6
+     - 286.8
+     - 316.0
    * - A
-     - full-a1e
+     - full-a2
      - ``clk``
      - TT
      - 14,044
-     - 208.4
-     - 225.7
-     - 242.0
+     - 209.9
+     - 226.4
+     - 246.9
    * - A
-     - full-a1e
+     - full-a2
      - ``clk``
      - FF
      - 14,044
-     - 179.2
-     - 195.1
-     - 212.0
+     - 180.8
+     - 195.6
+     - 211.6
    * - A
-     - full-a1e
+     - full-a2
      - ``ring_clk``
      - SS
      - 425
-     - 95.9
-     - 105.6
-     - 116.5
+     - 96.0
+     - 105.9
+     - 125.5
    * - A
-     - full-a1e
+     - full-a2
      - ``ring_clk``
      - TT
      - 425
-     - 72.4
-     - 80.1
-     - 88.5
+     - 72.5
+     - 80.4
+     - 97.6
    * - A
-     - full-a1e
+     - full-a2
      - ``ring_clk``
      - FF
      - 425
-     - 60.2
-     - 66.9
-     - 74.0
+     - 60.1
+     - 67.2
+     - 83.6
    * - B
-     - eco-b3
+     - eco-b4
      - ``clk``
      - SS
      - 14,044
-     - 263.3
-     - 285.7
-     - 309.1
+     - 265.6
+     - 286.8
+     - 316.0
    * - B
-     - eco-b3
+     - eco-b4
      - ``clk``
      - TT
      - 14,044
-     - 208.4
-     - 225.8
-     - 242.0
+     - 209.9
+     - 226.5
+     - 246.9
    * - B
-     - eco-b3
+     - eco-b4
      - ``clk``
      - FF
      - 14,044
-     - 179.2
-     - 195.2
-     - 212.1
+     - 180.8
+     - 195.6
+     - 211.6
    * - B
-     - eco-b3
+     - eco-b4
      - ``ring_clk``
      - SS
      - 425
-     - 95.9
-     - 105.6
-     - 116.5
+     - 96.0
+     - 105.9
+     - 125.5
    * - B
-     - eco-b3
+     - eco-b4
      - ``ring_clk``
      - TT
      - 425
-     - 72.4
-     - 80.1
-     - 88.5
+     - 72.5
+     - 80.4
+     - 97.6
    * - B
-     - eco-b3
+     - eco-b4
      - ``ring_clk``
      - FF
      - 425
-     - 60.2
-     - 66.9
-     - 74.0
+     - 60.1
+     - 67.2
+     - 83.6
    * - C
-     - eco-c2
+     - eco-c3
      - ``clk``
      - SS
      - 14,046
-     - 263.3
-     - 285.7
-     - 309.1
+     - 265.6
+     - 286.8
+     - 316.0
    * - C
-     - eco-c2
+     - eco-c3
      - ``clk``
      - TT
      - 14,046
-     - 208.4
-     - 225.8
-     - 242.0
+     - 209.9
+     - 226.5
+     - 246.9
    * - C
-     - eco-c2
+     - eco-c3
      - ``clk``
      - FF
      - 14,046
-     - 179.2
-     - 195.1
-     - 212.1
+     - 180.8
+     - 195.6
+     - 211.6
    * - C
-     - eco-c2
+     - eco-c3
      - ``ring_clk``
      - SS
      - 426
@@ -629,23 +632,23 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 105.8
      - 117.6
    * - C
-     - eco-c2
+     - eco-c3
      - ``ring_clk``
      - TT
      - 426
      - 72.5
      - 80.2
-     - 89.3
+     - 89.2
    * - C
-     - eco-c2
+     - eco-c3
      - ``ring_clk``
      - FF
      - 426
-     - 60.3
+     - 60.2
      - 67.0
-     - 74.8
+     - 74.7
 
-On each revision the sinks of ``clk`` spread over about 46 ps at SS from earliest to latest. The
+On each revision the sinks of ``clk`` spread over about 50 ps at SS from earliest to latest. The
 integrating level balances its tree to the mean and takes the spread from the clock tree paths of
 the Liberty view.
 
@@ -665,88 +668,88 @@ Cells are counted without fillers, decaps, taps and macros.
      - area (um2)
      - share of area (%)
    * - A
-     - full-a1e
+     - full-a2
      - LVT
-     - 23,973
-     - 15.91
-     - 6,179.0
-     - 31.21
+     - 23,945
+     - 15.85
+     - 6,177.7
+     - 31.14
    * - A
-     - full-a1e
+     - full-a2
      - RVT
-     - 111,422
-     - 73.95
-     - 11,535.2
-     - 58.26
+     - 111,353
+     - 73.73
+     - 11,519.2
+     - 58.07
    * - A
-     - full-a1e
+     - full-a2
      - SLVT
-     - 15,282
-     - 10.14
-     - 2,084.0
-     - 10.53
+     - 15,728
+     - 10.41
+     - 2,140.2
+     - 10.79
    * - A
-     - full-a1e
+     - full-a2
      - all
-     - 150,677
+     - 151,026
      - 100.00
-     - 19,798.1
+     - 19,837.1
      - 100.00
    * - B
-     - eco-b3
+     - eco-b4
      - LVT
-     - 23,973
-     - 15.88
-     - 6,179.0
-     - 31.16
+     - 23,945
+     - 15.82
+     - 6,177.7
+     - 31.09
    * - B
-     - eco-b3
+     - eco-b4
      - RVT
-     - 111,422
-     - 73.79
-     - 11,535.2
-     - 58.18
+     - 111,353
+     - 73.58
+     - 11,519.2
+     - 57.98
    * - B
-     - eco-b3
+     - eco-b4
      - SLVT
-     - 15,596
-     - 10.33
-     - 2,114.1
-     - 10.66
+     - 16,042
+     - 10.60
+     - 2,170.3
+     - 10.92
    * - B
-     - eco-b3
+     - eco-b4
      - all
-     - 150,991
+     - 151,340
      - 100.00
-     - 19,828.2
+     - 19,867.2
      - 100.00
    * - C
-     - eco-c2
+     - eco-c3
      - LVT
-     - 23,980
-     - 15.91
-     - 6,180.1
-     - 31.21
+     - 23,948
+     - 15.86
+     - 6,178.8
+     - 31.14
    * - C
-     - eco-c2
+     - eco-c3
      - RVT
-     - 111,421
-     - 73.94
-     - 11,535.0
-     - 58.26
+     - 111,360
+     - 73.73
+     - 11,519.7
+     - 58.07
    * - C
-     - eco-c2
+     - eco-c3
      - SLVT
-     - 15,286
-     - 10.14
-     - 2,084.8
-     - 10.53
+     - 15,728
+     - 10.41
+     - 2,140.2
+     - 10.79
    * - C
-     - eco-c2
+     - eco-c3
      - all
-     - 150,687
+     - 151,036
      - 100.00
-     - 19,799.8
+     - 19,838.8
      - 100.00
 
 Resets
@@ -801,38 +804,38 @@ figure is an estimate (see Estimates). Leakage is part of the other columns.
      - workload (ns)
      - energy (nJ)
    * - A
-     - signoff-a1e
+     - signoff-a3
      - ``test=workload``, ``func``, TT
-     - 57.69
-     - 4.96
+     - 57.71
+     - 4.97
      - 2.63
-     - 4.87
+     - 4.88
      - 45.23
-     - 1.73
+     - 1.74
      - 28,447.5
-     - 1,641
+     - 1,642
    * - B
-     - signoff-b4
+     - signoff-b5
      - ``test=workload``, ``func``, TT
-     - 57.61
-     - 4.96
-     - 2.63
-     - 4.79
+     - 57.62
+     - 4.97
+     - 2.62
+     - 4.80
      - 45.23
-     - 1.73
+     - 1.74
      - 28,447.5
      - 1,639
    * - C
-     - signoff-c2
+     - signoff-c3
      - ``test=workload``, ``func``, TT
-     - 57.69
-     - 4.96
+     - 57.71
+     - 4.97
      - 2.64
-     - 4.87
+     - 4.88
      - 45.23
-     - 1.73
+     - 1.74
      - 28,447.5
-     - 1,641
+     - 1,642
 
 Supply drop
 ===========
@@ -851,37 +854,37 @@ block, 144 for ``VDD`` and 99 for ``VSS``, with the workload's currents at TT. T
      - worst drop (mV)
      - at
    * - A
-     - signoff-a1e
+     - signoff-a3
      - VDD
      - 0.98
      - 6.83
      - ``u_llr1.u_macro``
    * - A
-     - signoff-a1e
+     - signoff-a3
      - VSS
      - 1.31
      - 9.16
      - ``clktree_clk_r0_7_m0_leaf0``
    * - B
-     - signoff-b4
+     - signoff-b5
      - VDD
      - 0.98
      - 6.83
      - ``u_llr1.u_macro``
    * - B
-     - signoff-b4
+     - signoff-b5
      - VSS
      - 1.31
      - 9.16
      - ``clktree_clk_r0_7_m0_leaf0``
    * - C
-     - signoff-c2
+     - signoff-c3
      - VDD
      - 0.98
      - 6.83
      - ``u_llr1.u_macro``
    * - C
-     - signoff-c2
+     - signoff-c3
      - VSS
      - 1.31
      - 9.16
@@ -896,7 +899,7 @@ typical view only. These figures rest on it and are estimates:
 - the timing of every path that starts or ends at an SRAM, at SS and FF, where the typical delays
   are derated by 10% instead of being characterized (inside the block only; no path from a port
   reaches an SRAM, and no SRAM drives an output),
-- the SRAM share of power, 45.23 of 57.69 mW on revisions A and C, which is what the view states,
+- the SRAM share of power, 45.23 of 57.71 mW on revisions A and C, which is what the view states,
 - the supply drop, which follows those currents (the worst ``VDD`` point of revisions A and C lies at
   an SRAM, the worst ``VSS`` point at an SRAM's leaf clock buffer).
 

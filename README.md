@@ -9,56 +9,56 @@ payload, SFN, half-frame bit, SSB index and CRC status. Configuration and status
 register ring with its own clock. The block is SystemVerilog, implemented flat on ASAP7 at
 800 MHz with OpenROAD-flow-scripts and its own Tcl hooks, with 11 SRAM macros.
 
-![layout of revision A (run full-a1e): SRAM macros, unit regions (unnamed logic coloured by its neighbours' unit) and the clk tree](runs/layout.png)
+![layout of revision A (run full-a2): SRAM macros, unit regions (unnamed logic coloured by its neighbours' unit) and the clk tree](runs/layout.png)
 
 Three revisions are built: A, the base; B, A with the path-metric saturation (late change 1); and
 C, A with the second-hypothesis CRC flag in ring status bit 55 (late change 2). B and C are each a
 functional eco on A's final database (`eco/`, `runs/eco-revisions.rst`).
 
-**Status.** Revision A is signed off: its sign-off run `signoff-a1e` gives SIGNOFF PASS,
-every own check passes, and the release bars pass (`release-a1e`). Revision C is signed off
-(`signoff-c2`, SIGNOFF PASS, own checks pass). Revision B is not signed off: its sign-off run
-`signoff-b4` (on run `eco-b3`) gives SIGNOFF OPEN, with every check passing and one goal open,
-since its eco adds 314 cells against the specification's 300. Three attempts missed that goal
-(327, 437 and 314 cells), and by the reasoning in `runs/eco-revisions.rst` any eco of this change
-on A's netlist needs 312 or more. Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C
-signed off with their release bars passing (`release-a1e`, `release-c2`), and B as it stood then
-(`eco-b2`, 437 cells), not signed off. B's run `eco-b3` came after the release. From a clean
-checkout, `make signoff` has signed off revision A (run `full-a2`, sign-off run `signoff-a2`:
-SIGNOFF PASS, own checks pass); its revisions B and C have not yet run (under Open).
+**Status.** `make signoff` from a clean checkout has run to its end, in two sessions on one
+kept build folder: it built revision A (run `full-a2`, commits `16f7843` and `1c2833a`, the same
+flow) and revisions B and C on it (runs `eco-b4` and `eco-c3`), and ran the sign-off and own
+checks of each (`runs/full-a2.rst`, `runs/eco-revisions.rst`). Revision A is
+signed off: `signoff-a3` gives SIGNOFF PASS and every own check passes; its release run
+`release-a3` passes the release bars (SIGNOFF PASS, 29 passed). Revision C is signed off: `signoff-c3` gives SIGNOFF PASS and every own check passes. Revision B is not signed off: `signoff-b5` gives
+SIGNOFF OPEN, with every check passing and one goal open, since its eco adds 314 cells against the
+specification's 300. Three attempts missed that goal (327, 437 and 314 cells), and by the
+reasoning in `runs/eco-revisions.rst` any eco of this change on A's netlist needs 312 or more.
+Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed off on the earlier run
+`full-a1e` with their release bars passing (`release-a1e`, `release-c2`), and B as it stood then
+(`eco-b2`, 437 cells), not signed off. The figures below come from the later runs on `full-a2`.
 
 | target (specification) | A | B | C | run, commit |
 |---|---|---|---|---|
 | one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 (0.81 of the budget) | 3,564 | 3,564 | each sign-off run's bench, `0372a3f` and each patch |
-| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,106 by sign-off's count (125,153 logic cells) | 136,470 (124,652 logic cells) | full-a1, signoff-b4, signoff-c2 |
-| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.55% | as A (frozen); 45.45% | own checks of full-a1e, eco-b3, eco-c2 |
-| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +3.6 ps | +3.6 ps (A's worst path; the patch keeps 47.9 ps) | +24.4 ps | signoff-a1e, signoff-b4, signoff-c2 |
-| hold at every corner, both modes | +6.6 ps (FF) | +6.6 ps (FF) | +6.6 ps (FF) | same |
-| slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 278 ps at SS) | 0 pins over (worst 278 ps) | 0 pins over (worst 278 ps) | same |
-| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 274.8 to 309.1 ps, skew 34.2 ps | 309.1 ps latest, skew 34.2 ps | 309.1 ps latest, skew 34.2 ps | own clock check on each final database and extraction |
-| ring_clk, same limits | 116.5 ps latest, skew 13.7 ps | 116.5 ps latest, skew 13.7 ps | 117.6 ps latest, skew 14.7 ps | same |
-| clock slew at most 60 ps at TT; port skew | 37.7 ps; clk port skew 12.3 ps against 62.5 | 37.7 ps; 12.4 ps | 37.7 ps; 12.3 ps | each sign-off run |
-| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 140.4, penalty sum 127.5, pruning compare 284.7 ps | 47.9, 127.5, 282.7 ps (the change spends 92 ps of the reserve) | not measured | `scripts/closure_slack.tcl` on the final databases of full-a1e and eco-b3 (flow's extraction) |
-| layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 46,960 markers of 17 rules that stock blocks break too are not judged) | pass | pass | each sign-off run |
+| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,106 by sign-off's count (125,153 logic cells) | 136,470 by sign-off's count (124,652 logic cells) | full-a2, signoff-b5, signoff-c3 |
+| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.55% | as A (frozen); 45.45% | own checks of full-a2, eco-b4, eco-c3 |
+| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +17.4 ps | +17.4 ps (A's worst path; the patch keeps 35.3 ps) | +17.4 ps (A's worst path) | signoff-a3, signoff-b5, signoff-c3 (`1c2833a`) |
+| hold at every corner, both modes | +11.6 ps (FF) | +11.6 ps (FF) | +11.6 ps (FF) | same |
+| slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 265 ps at SS) | 0 pins over (worst 265 ps) | 0 pins over (worst 265 ps) | same |
+| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 265.6 to 316.0 ps, skew 39.0 ps | 316.0 ps latest, skew 39.0 ps | 316.0 ps latest, skew 39.0 ps | own clock check on each final database and extraction; earliest from `make handoff-figures` |
+| ring_clk, same limits | 125.5 ps latest, skew 22.5 ps | 125.5 ps latest, skew 22.5 ps | 117.6 ps latest, skew 14.6 ps | same |
+| clock slew at most 60 ps at TT; port skew | 52.1 ps; clk port skew 11.4 ps against 62.5 | 52.1 ps; 11.4 ps | 44.4 ps; 11.4 ps | each sign-off run |
+| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 126.7, penalty sum 144.3, pruning compare 287.9 ps | 35.3, 144.3, 287.5 ps (the change spends 91 ps of the reserve) | 126.7, 144.3, 287.9 ps | `scripts/closure_slack.tcl` on the final databases of full-a2, eco-b4 and eco-c3 (flow's extraction) |
+| layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 47,144 markers of 17 rules that stock blocks break too are not judged) | pass | pass | each sign-off run |
 | static drop at most 3% with the bump feed points | VSS 1.31%, VDD 0.98% | VSS 1.31%, VDD 0.98% | VSS 1.31%, VDD 0.98% | each sign-off run |
-| power on the workload (TT), no limit | 57.69 mW (SRAMs 45.23, an estimate) | 57.61 mW | 57.69 mW | each sign-off run |
+| power on the workload (TT), no limit | 57.71 mW (SRAMs 45.23, an estimate) | 57.62 mW | 57.71 mW | each sign-off run |
 | coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | lines and branches 100%; mutants 100%, control 85% | lines and branches 100%; mutants 100%, control 85% | each sign-off run |
-| final utilization at most 70% and SLVT share at most 32%, own checks | 40.99%; 10.14% of cells | 41.05%; 10.33% | 40.99%; 10.14% | own checks |
+| final utilization at most 70% and SLVT share at most 32%, own checks | 41.07%; 10.41% of cells | 41.13%; 10.60% | 41.07%; 10.41% | own checks |
 | scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | 16 chains pass; pass | 16 chains pass; pass | own checks |
-| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 314 added, 0 resized, 0 moved (314): **miss** | 11 added, 12 resized, 0 moved (23) | signoff-b4, signoff-c2 |
+| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 314 added, 0 resized, 0 moved (314): **miss** | 11 added, 1 removed, 0 resized, 0 moved (11) | signoff-b5, signoff-c3 |
 | macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline and clock tree unchanged | ports, pins, pin order, outline unchanged | same |
-| CI at most 45 minutes | 2,070 s (34.5 min, 4 flow threads, beside a flow run), 24 steps passed | | | CI of `ba4a9dc` |
+| CI at most 45 minutes | 1,805 s (30.1 min) at the landing of `1c2833a`; 2,070 s (34.5 min, 4 flow threads, beside a flow run, 24 steps passed) on `ba4a9dc` | | | CI runs of `1c2833a` and `ba4a9dc` |
 
-Sign-off runs: `signoff-a2` (A from a clean checkout, run `full-a2`; items in `runs/signoff-a2-items.csv`, its record rows not merged into `runs/signoff.csv`, which keeps those of `signoff-a1e`), `signoff-a1e` (A, on `build/a1e`) and its release run `release-a1e`, `signoff-b4`
-(B, on `eco-b3`), and `signoff-c2` (C) and its release run `release-c2`, each by the `signoff` command of this machine (1.6d) with `--record`
-(`runs/signoff.csv`). Run `full-a1e` is run `full-a1` (RTL `0372a3f`, flow of `a822b81` and
-`c6990c6` to detailed route) with its eco stage and finish redone by the flow of `1e84d99`; its
-stage times and peak memory are in `runs/full-a1.rst`. Runs `eco-b2` and `eco-c2` are the eco
-routes of `eco-b1` and `eco-c1` with the late changes' timing stage and finish of `bb78f64`, and
-B's cases are those of `a7ea508`. Run `eco-b3` is revision B made again from A's final database by
-`make layout-rev-b` of `de6906d`, with edits written for A's netlist
-(`scripts/eco_saturation_edits.py`). The steps, times and memory of each are in
-`runs/eco-revisions.rst`.
+Sign-off runs of these figures, by `make signoff` of `1c2833a` on one kept build folder, each by
+the `signoff` command of this machine (1.6d) with `--record` (`runs/signoff.csv`): `signoff-a3`
+(A, run `full-a2`; items in `runs/signoff-a3-items.csv`), `signoff-b5` (B, run `eco-b4`) and
+`signoff-c3` (C, run `eco-c3`), and A's release run `release-a3` (`signoff run signoff/pbch.toml --release`, alone, 60 minutes at `-j 12`). C's release bars were not run on eco-c3, nor B's, which cannot pass with its goal pending. `signoff-a2` is the same
+database's first sign-off run, identical but for the `lock` check, which had no locked limits
+beside it. Earlier runs, which release 1.0 rests on: `signoff-a1e` (A, run `full-a1e`) and its
+release run `release-a1e`, `signoff-b4` (B, run `eco-b3`), and `signoff-c2` (C, run `eco-c2`) and
+its release run `release-c2`; their items are in `runs/` and their steps in `runs/full-a1.rst`
+and `runs/eco-revisions.rst`.
 
 ## What is closed and open
 
@@ -84,43 +84,45 @@ whose reasons and checks are recorded in `runs/rtl-removals.rst`.
 
 Open:
 
-- Revision B's eco adds 314 cells against the specification's 300 (`signoff-b4`,
+- Revision B's eco adds 314 cells against the specification's 300 (`signoff-b5`,
   `signoff/pending`, `runs/eco-revisions.rst`). The change gives 288 register inputs a new
   function, each needing a gate of its own, and each of its 24 words needs an overflow term that
   no net of revision A carries; the kit's cells take no inverted input, so by that reasoning any
   eco of this change on A's netlist takes 312 cells or more. Three attempts missed: the netlist
   difference (`eco-b1`, 327 cells, setup -127.0 ps), the same with the timing stage (`eco-b2`,
   437 cells, +5.4 ps) and edits written for A's netlist (`eco-b3`, 314 cells, no swap, the leaf
-  loop keeping 47.9 ps). With this row pending, revision B's verdict is SIGNOFF OPEN, and its
-  release bars cannot pass.
+  loop keeping 47.9 ps; made again on full-a2 as `eco-b4`, 314 cells, the leaf loop keeping
+  35.3 ps). With this row pending, revision B's verdict is SIGNOFF OPEN, and its release bars
+  cannot pass.
 - Late change 1 as specified makes a list whose metrics all reach full scale collapse to the
   all-zero word, which passes the CRC (described in the revision B section that its patch adds to
   the specification). This needs a decision before the change is approved.
-- Setup closes at +3.6 ps at sign-off on A, not with the stated margin: the flow repairs to a
-  20 ps margin, global-route repair takes only the worst 5% of endpoints, and the eco stage's swaps
-  stop once nothing fails. The worst path (`u_dec.u_seq.op_stage_hot[5]` to
-  `u_dec.landing_b[221]`) lies outside the leaf loop, which keeps 127 ps or more. The late
-  changes' timing stage swaps to a 5 ps margin for C, which reads +24.4 ps after 12 swaps on these
-  paths, and to 1 ps for B, which leaves them at +3.6 ps so that no swap counts against B's goal.
-- `clk` misses the 300 ps build target by 9 ps (309.1 ps, limit 350 ps met). The specification's
-  insertion budget is a bound that lies 15 to 54 ps above the routed tree at every level.
-- Hold margin: the flow repairs hold to 20 ps at the tree and global-route stages. The global-route
-  estimate read -14.2 ps (SRAM inputs), the routed extraction -7.7 ps at one scan input, and the eco
-  stage's hold cells then closed it to +6.55 ps, which sign-off read as +6.55 ps at FF; the gap
-  between the flow's extraction and sign-off is below 0.1 ps, and the gap from the global-route
-  estimate to the extraction about 7 ps.
-- Run full-a1e comes from full-a1's detailed route, whose global-route database had its trunk rule
-  narrowed to minimum width by a script that is not committed, before detailed routing. The
-  committed tree stage now creates that rule directly. `make signoff` has not yet completed as
-  one command: run `full-a2` (`make signoff NUM_CORES=14 SIGNOFF_JOBS=14` on a clean clone of
-  `16f7843`, `runs/full-a2.rst`) synthesized a netlist identical to full-a1's and went through
-  placement, the trees, global route and detailed route (0 violations after 1 h 39 min)
-  and then its eco stage (setup +11.7 ps at the flow's extraction, nothing to swap; 9 new cells)
-  and finish to GDS. Its sign-off run `signoff-a2` gives SIGNOFF PASS (setup +17.4 ps, hold
-  +11.6 ps) and every own check passes (clk 316.0 ps, skew 39.0 ps), so `make signoff-a` from a
-  clean checkout is signed off, in 5 h 9 min. Revisions B and C on it have not run: their
-  synthesis had started at the landing. The stages are stamped, so `make signoff` on the same
-  build folder goes on from there.
+- Setup closes at +17.4 ps at sign-off on A (full-a2), under the flow's 20 ps repair margin:
+  global-route repair takes only the worst 5% of endpoints, and the eco stage's swaps stop once
+  nothing fails. The worst path (`u_dec.u_seq.op_stage_hot[5]` to `u_dec.landing_b[219]`) lies
+  outside the leaf loop, which keeps 126.7 ps or more. The late changes' timing stage found
+  nothing to swap on either revision. (full-a1e, which release 1.0 rests on, closed at +3.6 ps.)
+- `clk` misses the 300 ps build target by 16 ps (316.0 ps on full-a2, 309.1 ps on full-a1e;
+  limit 350 ps met). The specification's insertion budget is a bound that lies above the routed
+  tree at every level.
+- Clock slew at TT reads 52.1 ps on full-a2 (A and B) against the 60 ps limit, at the far sink
+  of one `ring_clk` leaf net (`u_ring.status_copy[33]`, 26.5 um from its BUFx12f); full-a1e read
+  37.7 ps. Revision C, whose eco adds a register to that leaf and routes the net again, reads
+  44.4 ps, so the figure follows full-a2's routing of that one net. It was not traced further.
+- Hold margin: the flow repairs hold to 20 ps at the tree and global-route stages. On full-a2
+  the global-route estimate ended at +20.0 ps, the routed extraction read -7.7 ps at one scan
+  input, and the eco stage's four hold cells closed it, which sign-off read as +11.6 ps at FF
+  (an SRAM data input). The gap between the flow's extraction and sign-off is below 0.1 ps; the
+  estimate at global route is the weak step.
+- Release 1.0 rests on run full-a1e, which comes from full-a1's detailed route, whose
+  global-route database had its trunk rule narrowed to minimum width by a script that is not
+  committed; the committed tree stage creates that rule directly, and full-a2 is built by the
+  committed flow alone. No release has been cut from the full-a2 set.
+- `make signoff` from an empty build folder has run to its end only across two sessions, on one
+  kept build folder: the first (`16f7843`, 5 h 9 min) built and signed off A, the second
+  (`1c2833a`) kept every A stage by its stamps and ran A's sign-off again, B and C's layouts and
+  their sign-off runs (`runs/full-a2.rst`). Its time in one piece is about 5 h 10 min for A,
+  1 h for both revisions' layouts side by side and 1 h for each revision's sign-off run.
 - Detailed routing of the whole design took 2 h 28 min at 48.6 GB in full-a1 (12 threads) and
   1 h 39 min at 48.9 GB in full-a2 (14 threads), the machine's whole memory.
   The M2 end-of-line keep-outs of its first pass (12,903 in full-a1) were traced on two 30 um
@@ -134,9 +136,12 @@ Open:
   of about 32 MB each, which has no setting, and not the threads or the violations
   (`runs/drt-probe.rst`). The flow therefore runs at 14 threads; a smaller batch was not tried.
 - The eco route reroutes kept nets where a new cell's pin needs them: three in revision B's
-  `eco-b1` (one of them a clock leaf net) and three signal nets in `eco-b3`. Revision B's one
-  window of about 615 nets took 100 minutes on one thread (`eco-b1`) and 11 minutes on eight
-  (`eco-b3`); revision C's routes on one (`runs/eco-revisions.rst`).
+  `eco-b1` (one of them a clock leaf net), three signal nets in `eco-b3`, and five in `eco-b4`,
+  one of them a `clk` leaf net (sign-off's frozen clock tree reads no change, but the net's
+  wires differ from A's). Revision B's one window of about 615 nets took 100 minutes on one
+  thread (`eco-b1`), 11 minutes on eight alone (`eco-b3`) and 16 minutes on eight beside
+  revision C's route (`eco-b4`); revision C's window took 13 minutes on eight (`eco-c3`) against
+  17 on one (`eco-c2`) (`runs/eco-revisions.rst`).
 - Three mutants of the control draw survive every bench run (92, 102 and 110, control mutants
   85%). `tests/proofs` proves for each that it changes no port, so no test can catch it; the
   `llr_read` proof rests on three steps taken from reading the RTL, which the design review
@@ -232,8 +237,12 @@ two revisions' synthesis and layout run side by side (`layout-revisions`, logs i
 `build/rev_b/layout.log` and `build/rev_c/layout.log`), and their sign-off runs one after the
 other, since each merges its record into `runs/signoff.csv`. It takes
 several hours: A's flow to the end of detailed routing about 3 h 45 min at 14 threads (run
-`full-a2`; detailed routing 1 h 39 min at 48.9 GB), then its eco stage and finish, each revision
-about 1 to 2 hours, and each sign-off run about 70 minutes alone. `make release` runs the release bars on
+`full-a2`; detailed routing 1 h 39 min at 48.9 GB), then its eco stage and finish (about 26
+min), A's sign-off run and own checks (about an hour), both revisions' synthesis and layout side
+by side (about 37 min of synthesis and 56 min of layout), and each revision's sign-off run and
+own checks (about an hour each at 12 jobs). A sign-off run of this design holds 15 to 18 GB
+in its main process, so two sign-off runs, or one beside detailed routing, do not fit the
+machine's 48 GB with room to spare. `make release` runs the release bars on
 the three configurations. The stages have targets of their own, as do the own checks
 (`check-utilization-start`, `check-utilization`, `check-slvt`, `check-clock-tree`, `scan-shift`,
 `fourstate`) and their self-tests. Other targets: `make bench`, `make mutants`, `make cases`,
