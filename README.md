@@ -24,8 +24,8 @@ signed off: `signoff-a3` gives SIGNOFF PASS and every own check passes; its rele
 SIGNOFF OPEN, with every check passing and one goal open, since its eco adds 314 cells against the
 specification's 300. Three attempts missed that goal (327, 437 and 314 cells), and by the
 reasoning in `runs/eco-revisions.rst` any eco of this change on A's netlist needs 312 or more.
-Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed off on the earlier run
-`full-a1e` with their release bars passing (`release-a1e`, `release-c2`), and B as it stood then
+Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed off on the earlier runs
+`full-a1e` and `eco-c2` with their release bars passing (`release-a1e`, `release-c2`), and B as it stood then
 (`eco-b2`, 437 cells), not signed off. The figures below come from the later runs on `full-a2`.
 
 | target (specification) | A | B | C | run, commit |
@@ -53,7 +53,7 @@ Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed off on the
 Sign-off runs of these figures, by `make signoff` of `1c2833a` on one kept build folder, each by
 the `signoff` command of this machine (1.6d) with `--record` (`runs/signoff.csv`): `signoff-a3`
 (A, run `full-a2`; items in `runs/signoff-a3-items.csv`), `signoff-b5` (B, run `eco-b4`) and
-`signoff-c3` (C, run `eco-c3`), and A's release run `release-a3` (`signoff run signoff/pbch.toml --release`, alone, 60 minutes at `-j 12`). C's release bars were not run on eco-c3, nor B's, which cannot pass with its goal pending. `signoff-a2` is the same
+`signoff-c3` (C, run `eco-c3`), and A's release run `release-a3` (`signoff run signoff/pbch.toml --release`, alone, 60 minutes at `-j 12`). A release run of C on eco-c3 (`make release-rev-c`, 14 jobs) had passed every check that it reached after 46 minutes, up to the drop analysis, when it was stopped for the landing, so C's release bars on eco-c3 have no verdict; B's cannot pass with its goal pending. `signoff-a2` is the same
 database's first sign-off run, identical but for the `lock` check, which had no locked limits
 beside it. Earlier runs, which release 1.0 rests on: `signoff-a1e` (A, run `full-a1e`) and its
 release run `release-a1e`, `signoff-b4` (B, run `eco-b3`), and `signoff-c2` (C, run `eco-c2`) and
