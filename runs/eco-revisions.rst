@@ -454,6 +454,22 @@ runs with their own checks).
 Items are in ``runs/signoff-b5-items.csv`` and ``runs/signoff-c3-items.csv``, and the rows of
 ``runs/signoff.csv`` for ``pbch_eco1`` and ``pbch_eco2`` are these runs' records.
 
+C's release bars on eco-c3 were run afterwards, alone (``release-c4``, ``make release-rev-c
+SIGNOFF_JOBS=12`` in the same build folder, 63 minutes, 22.3 GB at its peak):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 953 s
+   PASS  routing      6 of 6 items passed, 3653 s
+   PASS  rtl          6 of 6 items passed, 3689 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS pbch_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A first release run of C on eco-c3 had been stopped at a landing after 46 minutes, before its
+verdict. With ``release-a3`` on A, revisions A and C of the full-a2 set both pass their release
+bars, and release 1.1 is cut from this set. Revision B's release bars cannot pass while its goal
+stays pending, so they were not run.
+
 Earlier runs on eco-b1 and eco-c1
 ---------------------------------
 

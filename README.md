@@ -24,7 +24,11 @@ signed off: `signoff-a3` gives SIGNOFF PASS and every own check passes; its rele
 SIGNOFF OPEN, with every check passing and one goal open, since its eco adds 314 cells against the
 specification's 300. Three attempts missed that goal (327, 437 and 314 cells), and by the
 reasoning in `runs/eco-revisions.rst` any eco of this change on A's netlist needs 312 or more.
-Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed off on the earlier runs
+Release 1.1 is the commit tagged `release-1.1`: A
+and C signed off on `full-a2` and `eco-c3` with their release bars passing (`release-a3`,
+`release-c4`), and B as it stands (`eco-b4`, 314 cells), not signed off. Every result of
+release 1.1 is rebuilt by the committed flow alone. Release 1.0 is commit `c1c5fb4`, tagged
+`release-1.0`: A and C signed off on the earlier runs
 `full-a1e` and `eco-c2` with their release bars passing (`release-a1e`, `release-c2`), and B as it stood then
 (`eco-b2`, 437 cells), not signed off. The figures below come from the later runs on `full-a2`.
 
@@ -53,7 +57,7 @@ Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed off on the
 Sign-off runs of these figures, by `make signoff` of `1c2833a` on one kept build folder, each by
 the `signoff` command of this machine (1.6d) with `--record` (`runs/signoff.csv`): `signoff-a3`
 (A, run `full-a2`; items in `runs/signoff-a3-items.csv`), `signoff-b5` (B, run `eco-b4`) and
-`signoff-c3` (C, run `eco-c3`), and A's release run `release-a3` (`signoff run signoff/pbch.toml --release`, alone, 60 minutes at `-j 12`). A release run of C on eco-c3 (`make release-rev-c`, 14 jobs) had passed every check that it reached after 46 minutes, up to the drop analysis, when it was stopped for the landing, so C's release bars on eco-c3 have no verdict; B's cannot pass with its goal pending. `signoff-a2` is the same
+`signoff-c3` (C, run `eco-c3`), and A's release run `release-a3` (`signoff run signoff/pbch.toml --release`, alone, 60 minutes at `-j 12`). C's release run `release-c4` (`make release-rev-c`, alone, 63 minutes at `-j 12`, 22.3 GB) gives SIGNOFF PASS for `pbch_eco2` with the release bars, 30 passed; B's cannot pass with its goal pending. A first release run of C on eco-c3 was stopped at a landing after 46 minutes, with no verdict. `signoff-a2` is the same
 database's first sign-off run, identical but for the `lock` check, which had no locked limits
 beside it. Earlier runs, which release 1.0 rests on: `signoff-a1e` (A, run `full-a1e`) and its
 release run `release-a1e`, `signoff-b4` (B, run `eco-b3`), and `signoff-c2` (C, run `eco-c2`) and
@@ -117,7 +121,7 @@ Open:
 - Release 1.0 rests on run full-a1e, which comes from full-a1's detailed route, whose
   global-route database had its trunk rule narrowed to minimum width by a script that is not
   committed; the committed tree stage creates that rule directly, and full-a2 is built by the
-  committed flow alone. No release has been cut from the full-a2 set.
+  committed flow alone. Release 1.1 is cut from the full-a2 set instead.
 - `make signoff` from an empty build folder has run to its end only across two sessions, on one
   kept build folder: the first (`16f7843`, 5 h 9 min) built and signed off A, the second
   (`1c2833a`) kept every A stage by its stamps and ran A's sign-off again, B and C's layouts and
