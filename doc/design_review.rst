@@ -404,6 +404,71 @@ same placed database (``w16x8``, placement estimate with M5 RC):
      - Blank line and outline corrected.
      - fixed
 
+Four-way split of the lower trunk levels
+----------------------------------------
+
+The change to the ``clk`` trunk that splits boxes of 4 x 4 and 2 x 2 regions four ways
+(specification, "Four-way split of the lower levels") was reviewed by working cases through
+``flow/clock_tree.tcl`` and ``scripts/clock_cells.py`` and through the tree built on full-a2's
+placed database with a span of 4 (run tree-q4). The review recomputed the budget rows, rebuilt the
+tree in memory from the committed code and compared it with tree-q4's (174 buffers, the same
+links), and read the global route's parasitics. It did not route the tree in detail, and looked at
+no TT or FF corner and no hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - Q1
+     - As the default, the four-way split would change revision A's tree after its sign-off.
+       Revisions B and C start from A's final database, and the README's and integration notes'
+       insertion figures (mean 286.8 ps, the reference of the port budgets) describe the binary
+       trunk, so a rebuild would no longer match them.
+     - high
+     - The setting defaults to 1, which rebuilds the binary trunk exactly (251 trunk and tap
+       buffers). The four-way split is built only with ``PBCH_TREE_QUAD_SPAN=4``, in a new build
+       of A with B and C rebuilt on it and the figures issued again.
+     - tree-q0, tree-q4
+   * - Q2
+     - The specification cited a run record that did not yet exist.
+     - medium
+     - ``runs/tree-q4.rst`` written.
+     - none
+   * - Q3
+     - The specification gave minimum-width M5 as the cause of the 36 ps between the global-route
+       estimate and the routed tree. The estimate takes each layer's own resistance (M6 11.9 and
+       M7 12.5 ohm per um; the root's net reads 13.6 ohm per um).
+     - low
+     - The cause was dropped, and the offset is stated as untraced.
+     - none
+   * - Q4
+     - The four-way budget is not a bound where a crowded region's extra tap buffers hang on a
+       2 x 2 node: eight tap inputs add 4.2 ps (331.5 ps).
+     - low
+     - Stated in the specification as outside the bound.
+     - none
+   * - Q5
+     - ``clock_cells.py --budget`` printed the 16 x 8 grid and a fixed span whatever the flow's
+       settings.
+     - low
+     - It reads ``PBCH_TREE_COLUMNS``, ``PBCH_TREE_ROWS`` and ``PBCH_TREE_QUAD_SPAN`` or takes
+       them as options.
+     - none
+
+Cases without a fault: the budget rows (the first H is 127.6 um and 31.3 fF with 7.45 ps of
+Elmore delay); empty quadrants (nine of the 32 nodes of 2 x 2 regions drive two or three
+children, and the clock pins spread over 47.7 ps against 45.9 ps for the binary trunk); points
+moved off a macro's halo (eleven such nodes, at most 14.1 um, the tap outputs spreading over
+21.1 ps against 14.1 ps); other grid and span settings (every region is reached exactly once,
+and a span of 0 or 1 gives the binary trunk); the lower levels' slews (at most 45.4 ps at SS at
+global route); the tools that read the tree by its cell names; and ``ring_clk``, whose one-region
+tree is unchanged.
+
 Mutants that no test can catch
 ==============================
 

@@ -626,6 +626,21 @@ ohm per um, while the routed trunk runs on M5 to M7 at double spacing, whose wir
 11 ps a level against the budget's 0.7 to 16.4 ps. The budget is therefore a bound, not an
 estimate. The routed tree still misses the 300 ps build target by 9 ps and meets the 350 ps limit.
 
+Four-way split of the lower levels
+----------------------------------
+
+With ``PBCH_TREE_QUAD_SPAN`` at 4 the tree stage splits a box of 4 x 4 regions and then one of
+2 x 2 into its four quadrants, with an H of wire from the buffer at its centre, and keeps the
+binary splits above. Every tap point is then six buffers from the pin instead of eight, and the
+budget falls to 327.3 ps (``scripts/clock_cells.py --budget --quad-span 4``). That bound leaves out
+the further tap buffers that a crowded region hangs on the same parent, which add about 4 ps
+where a 2 x 2 node drives eight of them. The four-way split is kept to the lower levels, whose
+wires are short. At the top, one buffer would drive about 340 um of wire and four inputs, and the
+next level's input slew would pass the clock slew limit. The setting defaults to 1, which keeps
+every split binary as revision A was built. A global route of the tree stage's database reads
+275.9 to 323.6 ps at SS with the four-way split and 306.3 to 352.2 ps without it (runs
+``tree-q4`` and ``tree-q0``). The four-way tree has not yet been routed in detail.
+
 SRAMs are clocked like ungated registers, so their clock pins arrive within the registers' span.
 
 Size

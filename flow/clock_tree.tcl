@@ -22,6 +22,7 @@ set ::tree_gate [tree_setting PBCH_TREE_GATE ICGx4_ASAP7_75t_SL]
 set ::leaf_sinks [tree_setting PBCH_TREE_LEAF_SINKS 32]
 set ::branch_leaves [tree_setting PBCH_TREE_BRANCH_LEAVES 6]
 set ::tap_loads [tree_setting PBCH_TREE_TAP_LOADS 16]
+set ::tree_quad_span [tree_setting PBCH_TREE_QUAD_SPAN 1]
 
 foreach name [list $::tree_trunk $::tree_tap $::tree_branch $::tree_leaf $::tree_gate] {
   if {[[ord::get_db] findMaster $name] == "NULL"} {
@@ -159,7 +160,9 @@ proc tree_leaves {prefix sinks} {
   return $leaves
 }
 
-# h-tree over the tap grid: a node is a range of columns and rows, split across its wider side
+# h-tree over the tap grid: a node is a range of columns and rows, split across its wider side, or
+# into quadrants once both sides are within PBCH_TREE_QUAD_SPAN. the default of 1 keeps every split
+# binary, as revision A was built; a span of 4 saves two buffer levels where the wires are short.
 proc tree_node {clock path c0 c1 r0 r1 parent_net} {
   set width [expr {double([$::core dx]) / $::tree_columns}]
   set height [expr {double([$::core dy]) / $::tree_rows}]
@@ -191,7 +194,14 @@ proc tree_node {clock path c0 c1 r0 r1 parent_net} {
     dict set ::tap_nets "$c0,$r0" [list $net $x $y]
     return
   }
-  if {($c1 - $c0) * $width >= ($r1 - $r0) * $height && $c1 - $c0 > 1 || $r1 - $r0 == 1} {
+  if {$c1 - $c0 > 1 && $r1 - $r0 > 1 && $c1 - $c0 <= $::tree_quad_span && $r1 - $r0 <= $::tree_quad_span} {
+    set column [expr {($c0 + $c1) / 2}]
+    set row [expr {($r0 + $r1) / 2}]
+    tree_node $clock ${path}0 $c0 $column $r0 $row $net
+    tree_node $clock ${path}1 $column $c1 $r0 $row $net
+    tree_node $clock ${path}2 $c0 $column $row $r1 $net
+    tree_node $clock ${path}3 $column $c1 $row $r1 $net
+  } elseif {($c1 - $c0) * $width >= ($r1 - $r0) * $height && $c1 - $c0 > 1 || $r1 - $r0 == 1} {
     set middle [expr {($c0 + $c1) / 2}]
     tree_node $clock ${path}0 $c0 $middle $r0 $r1 $net
     tree_node $clock ${path}1 $middle $c1 $r0 $r1 $net

@@ -86,7 +86,7 @@ def model(text, cell, pin_in, pin_out, slew, loads):
     return intercept, slope, cap, slews
 
 
-def budget(models, core_width, core_height, columns, rows, ohm_per_um, ff_per_um):
+def budget(models, core_width, core_height, columns, rows, ohm_per_um, ff_per_um, quad_span):
     """Insertion of the designed tree level by level, with Elmore delays of its wires."""
     def cell(name, load):
         intercept, slope = models[name][0], models[name][1]
@@ -103,7 +103,13 @@ def budget(models, core_width, core_height, columns, rows, ohm_per_um, ff_per_um
     width, height = core_width, core_height
     splits_x, splits_y = columns, rows
     while splits_x > 1 or splits_y > 1:
-        if (width >= height and splits_x > 1) or splits_y == 1:
+        if 1 < splits_x <= quad_span and 1 < splits_y <= quad_span:
+            width /= 2.0
+            height /= 2.0
+            splits_x //= 2
+            splits_y //= 2
+            levels.append(("trunk, four-way split", trunk, (width, height), 4))
+        elif (width >= height and splits_x > 1) or splits_y == 1:
             width /= 2.0
             splits_x //= 2
             levels.append(("trunk, x split", trunk, width / 2.0, 2))
@@ -114,9 +120,17 @@ def budget(models, core_width, core_height, columns, rows, ohm_per_um, ff_per_um
     rows_out = []
     total = 0.0
     for name, master, branch, fanout in levels:
-        load = fanout * (ff_per_um * branch + pin_in)
-        delay = cell(master, load)
-        flight = wire(branch, pin_in)
+        if fanout == 4:
+            # an h: a bar across the box's width with a leg up and down at each end
+            bar, leg = branch[0] / 2.0, branch[1] / 2.0
+            load = ff_per_um * (2.0 * bar + 4.0 * leg) + 4 * pin_in
+            delay = cell(master, load)
+            flight = wire(bar, 2.0 * (ff_per_um * leg + pin_in)) + wire(leg, pin_in)
+            branch = bar + leg
+        else:
+            load = fanout * (ff_per_um * branch + pin_in)
+            delay = cell(master, load)
+            flight = wire(branch, pin_in)
         total += delay + flight
         rows_out.append((name, master, branch, load, delay, flight, total))
     region = width + height
@@ -144,6 +158,10 @@ def main():
     parser.add_argument("--slew", type=float, default=30.0, help="input slew in ps")
     parser.add_argument("--tcl", action="store_true", help="print a Tcl dict for the tree builder")
     parser.add_argument("--budget", action="store_true", help="print the insertion budget by level")
+    parser.add_argument("--columns", type=int, default=int(os.environ.get("PBCH_TREE_COLUMNS", 16)))
+    parser.add_argument("--rows", type=int, default=int(os.environ.get("PBCH_TREE_ROWS", 8)))
+    parser.add_argument("--quad-span", type=int, default=int(os.environ.get("PBCH_TREE_QUAD_SPAN", 1)),
+                        help="boxes of at most this many regions a side split four ways, as in flow/clock_tree.tcl")
     args = parser.parse_args()
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
     invbuf = read(os.path.join(platform, f"asap7sc7p5t_INVBUF_SLVT_{args.corner}_nldm_220122.lib.gz"))
@@ -157,7 +175,8 @@ def main():
     if args.budget:
         models = {cell: (intercept, slope, cap) for cell, intercept, slope, cap, _ in rows}
         print(f"{'level':24} {'cell':22} {'wire um':>8} {'load fF':>8} {'cell ps':>8} {'wire ps':>8} {'total ps':>9}")
-        for name, master, branch, load, delay, flight, total in budget(models, 346.68, 168.48, 16, 8, 19.3, 0.172):
+        levels = budget(models, 346.68, 168.48, args.columns, args.rows, 19.3, 0.172, args.quad_span)
+        for name, master, branch, load, delay, flight, total in levels:
             print(f"{name:24} {master:22} {branch:8.1f} {load:8.1f} {delay:8.1f} {flight:8.1f} {total:9.1f}")
         return 0
     if args.tcl:

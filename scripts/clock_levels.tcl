@@ -63,7 +63,7 @@ set prefix "clktree_${clock}_"
 set trunk {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp "^${prefix}(pin|t\[01\]*)(_\\d+)?\$" $name -> path]} {
+  if {[regexp "^${prefix}(pin|t\[0-3\]*)(_\\d+)?\$" $name -> path]} {
     dict set trunk $name $path
   }
 }

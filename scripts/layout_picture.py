@@ -227,7 +227,7 @@ for (group, edge), points in sorted(groups.items()):
 # clk tree
 # trunk and tap buffers are clktree_clk_pin, clktree_clk_t and its h-tree children t0, t1, t00 and so on,
 # with extra tap buffers as _1, _2 beside their tap. each is drawn straight to its driver.
-trunk = {name: place for name, place in tree.items() if re.fullmatch(r"clktree_clk_(pin|t[01]*(_\d+)?)", name)}
+trunk = {name: place for name, place in tree.items() if re.fullmatch(r"clktree_clk_(pin|t[0-3]*(_\d+)?)", name)}
 for box, name in pins:
     if name == "clk":
         trunk["port:clk"] = (box.center().x, box.center().y, "none")
