@@ -297,6 +297,26 @@ now with the figure of 314, in the pending list. Three attempts were made: the n
 (eco-b1, 327 cells and a setup miss of 127 ps), the same with the timing stage (eco-b2, 437), and
 the edits written for A's netlist (eco-b3, 314).
 
+The reasoning leaves one way open: a net of A's that already carries a word's overflow, or a
+pair whose AND does, would let one AO21 or OR2 a bit form the saturated value without the word's
+overflow gate, as would the complement of every sum bit (with an OAI21). A probe
+(``scripts/eco_probe/overflow_terms.py`` on full-a2's final netlist, 4,096 random patterns,
+152,398 nets) found none for any of the 24 words:
+
+.. code-block:: text
+
+   word            overflow  equal  inverse  sum bits with an inverse  covering nets  pairs
+   leaf 0 zero          175      0        0                         0             20      0
+   leaf 1 zero          183      0        2                         0             24      0
+   leaf 6 zero          182      0        0                         2             21      0
+   metric 0              93      0        0                         1             12      0
+   ...
+   overflow_terms: 0 of 24 words have a net or pair that would save their overflow gate
+
+Pairs were sought only among the nets of the sums' logic cones and the metric registers' outputs,
+and only AND pairs of nets in their true polarity. Terms of three nets and cells of two levels
+were not sought.
+
 Sign-off runs and own checks
 ----------------------------
 

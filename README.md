@@ -92,7 +92,9 @@ Open:
   `signoff/pending`, `runs/eco-revisions.rst`). The change gives 288 register inputs a new
   function, each needing a gate of its own, and each of its 24 words needs an overflow term that
   no net of revision A carries; the kit's cells take no inverted input, so by that reasoning any
-  eco of this change on A's netlist takes 312 cells or more. Three attempts missed: the netlist
+  eco of this change on A's netlist takes 312 cells or more. A probe of A's final netlist found no
+  net or pair of nets that carries any word's overflow (`scripts/eco_probe/overflow_terms.py`,
+  0 of 24 words). Three attempts missed: the netlist
   difference (`eco-b1`, 327 cells, setup -127.0 ps), the same with the timing stage (`eco-b2`,
   437 cells, +5.4 ps) and edits written for A's netlist (`eco-b3`, 314 cells, no swap, the leaf
   loop keeping 47.9 ps; made again on full-a2 as `eco-b4`, 314 cells, the leaf loop keeping
