@@ -639,7 +639,9 @@ wires are short. At the top, one buffer would drive about 340 um of wire and fou
 next level's input slew would pass the clock slew limit. The setting defaults to 1, which keeps
 every split binary as revision A was built. A global route of the tree stage's database reads
 275.9 to 323.6 ps at SS with the four-way split and 306.3 to 352.2 ps without it (runs
-``tree-q4`` and ``tree-q0``). The four-way tree has not yet been routed in detail.
+``tree-q4`` and ``tree-q0``). Routed, the four-way tree reads 247.4 to 287.3 ps with 39.9 ps of
+skew at SS with the flow's extraction, against 277.0 to 316.0 ps for the binary trunk (runs
+``full-q4`` and ``full-a2``), so it meets the build target.
 
 SRAMs are clocked like ungated registers, so their clock pins arrive within the registers' span.
 

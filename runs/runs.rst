@@ -273,3 +273,27 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      - 0 from the router and the routing check
      - 19,839 (sign-off)
      - ``eco-revisions.rst``
+   * - tree-q0 to tree-q8
+     - ``0372a3f``
+     - 4
+     - the tree stage alone on full-a2's placed database, six variants of the ``clk`` trunk (binary, four-way splits at several levels, a larger trunk buffer), three of them routed globally; figures are the latest ``clk`` arrival at SS, not slack
+     - 137,104 (synthesis)
+     -
+     -
+     -
+     - 0 (global route)
+     -
+     -
+     - ``tree-q4.rst``
+   * - full-q4
+     - ``0372a3f`` (flow of ``49b7db2``, ``PBCH_TREE_QUAD_SPAN=4``)
+     - 4
+     - the four-way trunk from the tree stage to GDS on full-a2's placement, 14 threads, then a sign-off run without ``--record`` (SIGNOFF PASS, own checks pass, ``clk`` 287.3 ps); figures from sign-off
+     - 137,104 (synthesis)
+     - +7.2
+     - 0
+     - +9.1
+     - 0
+     - 0 from the router and the routing check
+     - 19,772 (sign-off)
+     - ``full-q4.rst``

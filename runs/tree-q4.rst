@@ -53,9 +53,8 @@ the design review's table (Q1 to Q5).
 For the binary trunk the global-route estimate lies 36 ps above the routed and extracted tree
 of full-a2 (352.2 against 316.0 ps). The estimate takes each layer's own resistance, so the
 offset does not come from the wire model's layer; its cause was not traced. With the same offset
-tree-q4 would route at about 288 ps. That figure is an expectation and not a result: the tree
-has not been routed in detail, and hold repair, the port budgets (which follow the mean arrival)
-and the clock slew at TT after routing are still to be seen in a full run.
+tree-q4 would route at about 288 ps. Run full-q4 then routed it on the same placement and read
+247.4 to 287.3 ps with 39.9 ps of skew (``runs/full-q4.rst``).
 
 Not tried: a four-way split at the top with a buffer at each end of the H's bar, and moving the
 root from the core centre toward the pin.

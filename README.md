@@ -24,7 +24,7 @@ signed off: `signoff-a3` gives SIGNOFF PASS and every own check passes; its rele
 SIGNOFF OPEN, with every check passing and one goal open, since its eco adds 314 cells against the
 specification's 300. Three attempts missed that goal (327, 437 and 314 cells), and by the
 reasoning in `runs/eco-revisions.rst` any eco of this change on A's netlist needs 312 or more.
-Release 1.1 is the commit tagged `release-1.1`: A
+Release 1.1 is commit `7287970`, tagged `release-1.1`: A
 and C signed off on `full-a2` and `eco-c3` with their release bars passing (`release-a3`,
 `release-c4`), and B as it stands (`eco-b4`, 314 cells), not signed off. Every result of
 release 1.1 is rebuilt by the committed flow alone. Release 1.0 is commit `c1c5fb4`, tagged
@@ -108,9 +108,14 @@ Open:
   nothing fails. The worst path (`u_dec.u_seq.op_stage_hot[5]` to `u_dec.landing_b[219]`) lies
   outside the leaf loop, which keeps 126.7 ps or more. The late changes' timing stage found
   nothing to swap on either revision. (full-a1e, which release 1.0 rests on, closed at +3.6 ps.)
-- `clk` misses the 300 ps build target by 16 ps (316.0 ps on full-a2, 309.1 ps on full-a1e;
-  limit 350 ps met). The specification's insertion budget is a bound that lies above the routed
-  tree at every level.
+- `clk` misses the 300 ps build target by 16 ps on revisions A, B and C (316.0 ps on full-a2,
+  309.1 ps on full-a1e; limit 350 ps met). A four-way split of the two lowest trunk levels
+  (`PBCH_TREE_QUAD_SPAN=4`, `runs/tree-q4.rst`, reviewed in the design review's Q1 to Q5) meets it:
+  run `full-q4` routed it on full-a2's placement at 247.4 to 287.3 ps with 39.9 ps of skew, and
+  its sign-off run gives SIGNOFF PASS with every own check passing (setup +7.2 ps, clock slew
+  38.3 ps at TT, power 56.97 mW; `runs/full-q4.rst`). The setting defaults to 1, the binary trunk, because B and C
+  start from A's final database and every figure above describes that trunk; the four-way tree
+  becomes revision A's only when `make signoff` builds A with it and B and C again on it.
 - Clock slew at TT reads 52.1 ps on full-a2 (A and B) against the 60 ps limit, at the far sink
   of one `ring_clk` leaf net (`u_ring.status_copy[33]`, 26.5 um from its BUFx12f); full-a1e read
   37.7 ps. Revision C, whose eco adds a register to that leaf and routes the net again, reads
