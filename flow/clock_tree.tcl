@@ -22,7 +22,7 @@ set ::tree_gate [tree_setting PBCH_TREE_GATE ICGx4_ASAP7_75t_SL]
 set ::leaf_sinks [tree_setting PBCH_TREE_LEAF_SINKS 32]
 set ::branch_leaves [tree_setting PBCH_TREE_BRANCH_LEAVES 6]
 set ::tap_loads [tree_setting PBCH_TREE_TAP_LOADS 16]
-set ::tree_quad_span [tree_setting PBCH_TREE_QUAD_SPAN 1]
+set ::tree_quad_span [tree_setting PBCH_TREE_QUAD_SPAN 4]
 
 foreach name [list $::tree_trunk $::tree_tap $::tree_branch $::tree_leaf $::tree_gate] {
   if {[[ord::get_db] findMaster $name] == "NULL"} {
@@ -161,8 +161,9 @@ proc tree_leaves {prefix sinks} {
 }
 
 # h-tree over the tap grid: a node is a range of columns and rows, split across its wider side, or
-# into quadrants once both sides are within PBCH_TREE_QUAD_SPAN. the default of 1 keeps every split
-# binary, as revision A was built; a span of 4 saves two buffer levels where the wires are short.
+# into quadrants once both sides are within PBCH_TREE_QUAD_SPAN. the default of 4 splits the boxes of
+# 4 x 4 and 2 x 2 regions four ways, which saves two buffer levels where the wires are short; a span
+# of 1 keeps every split binary, as the trunk of the earlier builds (full-a1e, full-a2) was built.
 proc tree_node {clock path c0 c1 r0 r1 parent_net} {
   set width [expr {double([$::core dx]) / $::tree_columns}]
   set height [expr {double([$::core dy]) / $::tree_rows}]

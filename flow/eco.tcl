@@ -192,8 +192,11 @@ proc eco_swap {name steps} {
   return 1
 }
 
-# setup: faster cells on the paths below the margin (ECO_SETUP_MARGIN, ps; 0 unless set)
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+# setup: faster cells on the paths below the margin (ECO_SETUP_MARGIN, ps). the default of 20 ps
+# is the repair margin of the placement and global-route stages, which global-route repair leaves
+# unmet on a few endpoints since it takes only the worst of them; the late changes' timing stage
+# sets its own (eco/eco.mk)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
 
 # a late change's own cells (names matching ECO_SWAP_FIRST) are swapped ahead of the others,
 # because they count as changed already

@@ -160,7 +160,7 @@ def main():
     parser.add_argument("--budget", action="store_true", help="print the insertion budget by level")
     parser.add_argument("--columns", type=int, default=int(os.environ.get("PBCH_TREE_COLUMNS", 16)))
     parser.add_argument("--rows", type=int, default=int(os.environ.get("PBCH_TREE_ROWS", 8)))
-    parser.add_argument("--quad-span", type=int, default=int(os.environ.get("PBCH_TREE_QUAD_SPAN", 1)),
+    parser.add_argument("--quad-span", type=int, default=int(os.environ.get("PBCH_TREE_QUAD_SPAN", 4)),
                         help="boxes of at most this many regions a side split four ways, as in flow/clock_tree.tcl")
     args = parser.parse_args()
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
