@@ -430,9 +430,10 @@ no TT or FF corner and no hold.
        insertion figures (mean 286.8 ps, the reference of the port budgets) describe the binary
        trunk, so a rebuild would no longer match them.
      - high
-     - The setting defaults to 1, which rebuilds the binary trunk exactly (251 trunk and tap
-       buffers). The four-way split is built only with ``PBCH_TREE_QUAD_SPAN=4``, in a new build
-       of A with B and C rebuilt on it and the figures issued again.
+     - The setting defaulted to 1, which rebuilds the binary trunk exactly (251 trunk and tap
+       buffers), until A was built again with the four-way split (run full-a3) and B and C on it
+       (eco-b5, eco-c4), with the figures issued again from those runs. It now defaults to 4; a
+       span of 1 gives the binary trunk of full-a1e and full-a2.
      - tree-q0, tree-q4
    * - Q2
      - The specification cited a run record that did not yet exist.

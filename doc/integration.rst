@@ -42,17 +42,18 @@ revision letter and the run that made them.
      - database
      - state
    * - A
-     - final database of run ``full-a2`` (``make signoff`` from a clean checkout)
-     - signed off: run ``signoff-a3``, SIGNOFF PASS; own checks pass
+     - final database of run ``full-a3`` (the four-way clock trunk; flow of ``676e4ef``)
+     - signed off: run ``signoff-a4``, SIGNOFF PASS; own checks pass
    * - B
-     - final database of run ``eco-b4``: A's final database with the eco of late change 1 (no cell swapped by the late changes' timing stage)
-     - not signed off: run ``signoff-b5`` gives SIGNOFF OPEN, every check passing (setup +17.4 ps at SS), with the goal of at most 300 cells changed open at 314 (314 added); own checks pass
+     - final database of run ``eco-b5``: A's final database with the eco of late change 1 (no cell swapped by the late changes' timing stage)
+     - not signed off: run ``signoff-b6`` gives SIGNOFF OPEN, every check passing (setup +30.3 ps at SS), with the goal of at most 300 cells changed open at 314 (314 added); own checks pass
    * - C
-     - final database of run ``eco-c3``: A's final database with the eco of late change 2 (no cell swapped by the late changes' timing stage)
-     - signed off: run ``signoff-c3``, SIGNOFF PASS; own checks pass
+     - final database of run ``eco-c4``: A's final database with the eco of late change 2 (no cell swapped by the late changes' timing stage)
+     - signed off: run ``signoff-c4``, SIGNOFF PASS; own checks pass
 
-Release 1.0 was handed over from the earlier runs ``full-a1e``, ``eco-b2`` and ``eco-c2``; the
-figures below are those of the runs above.
+Release 1.0 was handed over from the earlier runs ``full-a1e``, ``eco-b2`` and ``eco-c2``, and
+release 1.1 from ``full-a2``, ``eco-b4`` and ``eco-c3``, both with the binary clock trunk; the
+figures below are those of the runs above, from which no release is cut yet.
 
 Views
 =====
@@ -173,189 +174,189 @@ to the first synchronizer stage.
    * - A
      - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
      - ``clk``
-     - 224.5
-     - 118.5
-     - 60.3
-     - 184.2
-     - 151.9
-     - 141.6
+     - 255.1
+     - 143.2
+     - 81.3
+     - 145.6
+     - 131.8
+     - 123.8
    * - A
      - ``res_ready``
      - ``clk``
-     - 85.0
+     - 108.0
+     - 69.0
+     - 45.4
+     - 134.4
+     - 114.8
+     - 106.5
+   * - A
+     - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - ``ring_clk``
+     - 327.0
+     - 232.4
+     - 191.8
+     - 18.7
+     - 22.1
+     - 26.3
+   * - A
+     - ``scan_in[14:0]``
+     - ``clk``
+     - 3.0
+     - 12.7
+     - 9.8
+     - 178.9
+     - 143.6
+     - 131.4
+   * - A
+     - ``scan_in[15]``
+     - ``ring_clk``
      - 49.9
-     - 28.2
-     - 153.3
-     - 130.8
-     - 120.5
-   * - A
-     - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
-     - ``ring_clk``
-     - 326.3
-     - 231.9
-     - 191.0
-     - 16.8
-     - 22.6
-     - 26.7
-   * - A
-     - ``scan_in[14:0]``
-     - ``clk``
-     - -22.9
-     - -7.6
-     - -7.6
-     - 207.3
-     - 166.2
-     - 148.1
-   * - A
-     - ``scan_in[15]``
-     - ``ring_clk``
-     - 59.3
-     - 54.5
-     - 48.2
-     - -20.2
-     - -25.5
-     - -22.8
+     - 46.1
+     - 41.1
+     - -11.0
+     - -17.1
+     - -15.6
    * - A
      - ``rst_n``
      - ``clk``
-     - -191.2
-     - -159.5
-     - -142.8
+     - -165.6
+     - -139.2
+     - -125.0
      - none
      - none
      - none
    * - A
      - ``ring_rst_n``
      - ``ring_clk``
-     - -53.2
-     - -44.0
-     - -38.3
+     - -54.3
+     - -44.8
+     - -38.9
      - none
      - none
      - none
    * - B
      - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
      - ``clk``
-     - 224.5
-     - 118.5
-     - 60.3
-     - 184.2
-     - 152.0
-     - 141.7
+     - 255.0
+     - 143.2
+     - 81.3
+     - 145.6
+     - 131.8
+     - 123.9
    * - B
      - ``res_ready``
      - ``clk``
-     - 84.9
-     - 49.8
-     - 28.2
-     - 153.4
-     - 130.8
-     - 120.6
+     - 107.9
+     - 68.9
+     - 45.3
+     - 134.5
+     - 114.9
+     - 106.5
    * - B
      - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``ring_clk``
-     - 326.3
-     - 231.9
-     - 191.0
-     - 16.8
-     - 22.6
-     - 26.7
+     - 327.0
+     - 232.4
+     - 191.8
+     - 18.7
+     - 22.1
+     - 26.3
    * - B
      - ``scan_in[14:0]``
      - ``clk``
-     - -22.9
-     - -7.6
-     - -7.7
-     - 207.4
-     - 166.2
-     - 148.1
+     - 2.9
+     - 12.6
+     - 9.7
+     - 179.0
+     - 143.7
+     - 131.5
    * - B
      - ``scan_in[15]``
      - ``ring_clk``
-     - 59.3
-     - 54.5
-     - 48.2
-     - -20.2
-     - -25.5
-     - -22.8
+     - 49.9
+     - 46.1
+     - 41.1
+     - -11.0
+     - -17.1
+     - -15.6
    * - B
      - ``rst_n``
      - ``clk``
-     - -191.4
-     - -159.6
-     - -142.9
+     - -166.0
+     - -139.4
+     - -125.2
      - none
      - none
      - none
    * - B
      - ``ring_rst_n``
      - ``ring_clk``
-     - -53.2
-     - -44.0
-     - -38.3
+     - -54.3
+     - -44.8
+     - -38.9
      - none
      - none
      - none
    * - C
      - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
      - ``clk``
-     - 224.5
-     - 118.5
-     - 60.3
-     - 184.2
-     - 152.0
-     - 141.7
+     - 255.0
+     - 143.2
+     - 81.3
+     - 145.6
+     - 131.8
+     - 123.9
    * - C
      - ``res_ready``
      - ``clk``
-     - 84.9
-     - 49.8
-     - 28.2
-     - 153.3
-     - 130.8
-     - 120.5
+     - 108.1
+     - 69.0
+     - 45.4
+     - 134.4
+     - 114.8
+     - 106.4
    * - C
      - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``ring_clk``
-     - 335.4
-     - 238.3
-     - 195.6
-     - 16.7
-     - 22.6
-     - 26.7
+     - 337.0
+     - 239.3
+     - 196.7
+     - 18.5
+     - 22.1
+     - 26.3
    * - C
      - ``scan_in[14:0]``
      - ``clk``
-     - -22.9
-     - -7.6
-     - -7.6
-     - 207.4
-     - 166.2
-     - 148.1
+     - 3.0
+     - 12.6
+     - 9.8
+     - 179.0
+     - 143.7
+     - 131.5
    * - C
      - ``scan_in[15]``
      - ``ring_clk``
-     - 59.3
-     - 54.5
-     - 48.2
-     - -20.2
-     - -25.5
-     - -22.7
+     - 49.9
+     - 46.1
+     - 41.0
+     - -11.0
+     - -17.1
+     - -15.6
    * - C
      - ``rst_n``
      - ``clk``
-     - -191.2
-     - -159.5
-     - -142.8
+     - -165.5
+     - -139.2
+     - -125.0
      - none
      - none
      - none
    * - C
      - ``ring_rst_n``
      - ``ring_clk``
-     - -53.2
-     - -44.0
-     - -38.3
+     - -54.3
+     - -44.8
+     - -38.9
      - none
      - none
      - none
@@ -372,93 +373,93 @@ to the first synchronizer stage.
    * - A
      - ``tone_tready``
      - ``clk``
-     - 500.5
-     - 392.3
-     - 332.1
+     - 467.9
+     - 365.8
+     - 308.5
    * - A
      - ``res_data``, ``res_valid``
      - ``clk``
-     - 561.5
-     - 421.7
-     - 344.8
+     - 576.0
+     - 425.5
+     - 340.7
    * - A
      - ``ring_so``
      - ``ring_clk``
-     - 209.6
-     - 151.5
-     - 119.4
+     - 208.5
+     - 150.8
+     - 118.9
    * - A
      - ``scan_out[14:0]``
      - ``clk``
-     - 474.1
-     - 376.7
-     - 324.6
+     - 444.0
+     - 355.6
+     - 308.6
    * - A
      - ``scan_out[15]``
      - ``ring_clk``
-     - 235.5
-     - 186.7
-     - 160.9
+     - 259.3
+     - 212.1
+     - 186.6
    * - B
      - ``tone_tready``
      - ``clk``
-     - 500.5
-     - 392.4
-     - 332.1
+     - 467.9
+     - 365.9
+     - 308.5
    * - B
      - ``res_data``, ``res_valid``
      - ``clk``
-     - 561.6
-     - 421.7
-     - 344.9
+     - 576.1
+     - 425.6
+     - 340.8
    * - B
      - ``ring_so``
      - ``ring_clk``
-     - 209.6
-     - 151.5
-     - 119.4
+     - 208.5
+     - 150.8
+     - 118.9
    * - B
      - ``scan_out[14:0]``
      - ``clk``
-     - 474.1
-     - 376.7
-     - 324.7
+     - 444.0
+     - 355.6
+     - 308.6
    * - B
      - ``scan_out[15]``
      - ``ring_clk``
-     - 235.6
-     - 186.9
-     - 161.0
+     - 259.5
+     - 212.3
+     - 186.8
    * - C
      - ``tone_tready``
      - ``clk``
-     - 500.5
-     - 392.3
-     - 332.1
+     - 467.9
+     - 365.9
+     - 308.5
    * - C
      - ``res_data``, ``res_valid``
      - ``clk``
-     - 561.6
-     - 421.7
-     - 344.9
+     - 576.0
+     - 425.5
+     - 340.7
    * - C
      - ``ring_so``
      - ``ring_clk``
-     - 209.6
-     - 151.5
-     - 119.4
+     - 208.5
+     - 150.8
+     - 118.9
    * - C
      - ``scan_out[14:0]``
      - ``clk``
-     - 474.1
-     - 376.7
-     - 324.7
+     - 444.0
+     - 355.6
+     - 308.6
    * - C
      - ``scan_out[15]``
      - ``ring_clk``
-     - 237.9
-     - 189.0
-     - 162.9
+     - 260.4
+     - 212.9
+     - 187.2
 
 Clocks
 ======
@@ -504,149 +505,149 @@ arrival at each sink. The mean is the reference of the port budgets.
      - mean
      - latest
    * - A
-     - full-a2
+     - full-a3
      - ``clk``
      - SS
      - 14,044
-     - 265.6
-     - 286.8
-     - 316.0
+     - 236.9
+     - 260.2
+     - 287.3
    * - A
-     - full-a2
+     - full-a3
      - ``clk``
      - TT
      - 14,044
-     - 209.9
-     - 226.4
-     - 246.9
+     - 187.1
+     - 205.3
+     - 225.0
    * - A
-     - full-a2
+     - full-a3
      - ``clk``
      - FF
      - 14,044
-     - 180.8
-     - 195.6
-     - 211.6
+     - 161.4
+     - 177.1
+     - 193.0
    * - A
-     - full-a2
+     - full-a3
      - ``ring_clk``
      - SS
      - 425
-     - 96.0
-     - 105.9
-     - 125.5
+     - 95.2
+     - 105.7
+     - 116.5
    * - A
-     - full-a2
+     - full-a3
      - ``ring_clk``
      - TT
      - 425
-     - 72.5
-     - 80.4
-     - 97.6
+     - 71.9
+     - 80.1
+     - 88.3
    * - A
-     - full-a2
+     - full-a3
      - ``ring_clk``
      - FF
      - 425
-     - 60.1
-     - 67.2
-     - 83.6
+     - 59.7
+     - 66.9
+     - 73.7
    * - B
-     - eco-b4
+     - eco-b5
      - ``clk``
      - SS
      - 14,044
-     - 265.6
-     - 286.8
-     - 316.0
+     - 236.9
+     - 260.3
+     - 287.3
    * - B
-     - eco-b4
+     - eco-b5
      - ``clk``
      - TT
      - 14,044
-     - 209.9
-     - 226.5
-     - 246.9
+     - 187.1
+     - 205.4
+     - 225.0
    * - B
-     - eco-b4
+     - eco-b5
      - ``clk``
      - FF
      - 14,044
-     - 180.8
-     - 195.6
-     - 211.6
+     - 161.4
+     - 177.2
+     - 193.1
    * - B
-     - eco-b4
+     - eco-b5
      - ``ring_clk``
      - SS
      - 425
-     - 96.0
-     - 105.9
-     - 125.5
+     - 95.2
+     - 105.7
+     - 116.5
    * - B
-     - eco-b4
+     - eco-b5
      - ``ring_clk``
      - TT
      - 425
-     - 72.5
-     - 80.4
-     - 97.6
+     - 71.9
+     - 80.1
+     - 88.3
    * - B
-     - eco-b4
+     - eco-b5
      - ``ring_clk``
      - FF
      - 425
-     - 60.1
-     - 67.2
-     - 83.6
+     - 59.7
+     - 66.9
+     - 73.7
    * - C
-     - eco-c3
+     - eco-c4
      - ``clk``
      - SS
      - 14,046
-     - 265.6
-     - 286.8
-     - 316.0
+     - 236.9
+     - 260.2
+     - 287.3
    * - C
-     - eco-c3
+     - eco-c4
      - ``clk``
      - TT
      - 14,046
-     - 209.9
-     - 226.5
-     - 246.9
+     - 187.1
+     - 205.4
+     - 225.0
    * - C
-     - eco-c3
+     - eco-c4
      - ``clk``
      - FF
      - 14,046
-     - 180.8
-     - 195.6
-     - 211.6
+     - 161.4
+     - 177.2
+     - 193.0
    * - C
-     - eco-c3
+     - eco-c4
      - ``ring_clk``
      - SS
      - 426
-     - 96.0
+     - 95.2
      - 105.8
      - 117.6
    * - C
-     - eco-c3
+     - eco-c4
      - ``ring_clk``
      - TT
      - 426
-     - 72.5
+     - 71.9
      - 80.2
      - 89.2
    * - C
-     - eco-c3
+     - eco-c4
      - ``ring_clk``
      - FF
      - 426
-     - 60.2
+     - 59.7
      - 67.0
-     - 74.7
+     - 74.5
 
 On each revision the sinks of ``clk`` spread over about 50 ps at SS from earliest to latest. The
 integrating level balances its tree to the mean and takes the spread from the clock tree paths of
@@ -668,88 +669,88 @@ Cells are counted without fillers, decaps, taps and macros.
      - area (um2)
      - share of area (%)
    * - A
-     - full-a2
+     - full-a3
      - LVT
-     - 23,945
-     - 15.85
-     - 6,177.7
-     - 31.14
+     - 24,027
+     - 15.97
+     - 6,183.2
+     - 31.27
    * - A
-     - full-a2
+     - full-a3
      - RVT
-     - 111,353
-     - 73.73
-     - 11,519.2
-     - 58.07
+     - 111,135
+     - 73.86
+     - 11,509.7
+     - 58.21
    * - A
-     - full-a2
+     - full-a3
      - SLVT
-     - 15,728
-     - 10.41
-     - 2,140.2
-     - 10.79
+     - 15,315
+     - 10.18
+     - 2,078.8
+     - 10.51
    * - A
-     - full-a2
+     - full-a3
      - all
-     - 151,026
+     - 150,477
      - 100.00
-     - 19,837.1
+     - 19,771.8
      - 100.00
    * - B
-     - eco-b4
+     - eco-b5
      - LVT
-     - 23,945
-     - 15.82
-     - 6,177.7
-     - 31.09
+     - 24,027
+     - 15.93
+     - 6,183.2
+     - 31.23
    * - B
-     - eco-b4
+     - eco-b5
      - RVT
-     - 111,353
-     - 73.58
-     - 11,519.2
-     - 57.98
+     - 111,135
+     - 73.70
+     - 11,509.7
+     - 58.12
    * - B
-     - eco-b4
+     - eco-b5
      - SLVT
-     - 16,042
-     - 10.60
-     - 2,170.3
-     - 10.92
+     - 15,629
+     - 10.36
+     - 2,108.9
+     - 10.65
    * - B
-     - eco-b4
+     - eco-b5
      - all
-     - 151,340
+     - 150,791
      - 100.00
-     - 19,867.2
+     - 19,801.9
      - 100.00
    * - C
-     - eco-c3
+     - eco-c4
      - LVT
-     - 23,948
-     - 15.86
-     - 6,178.8
-     - 31.14
+     - 24,030
+     - 15.97
+     - 6,184.3
+     - 31.28
    * - C
-     - eco-c3
+     - eco-c4
      - RVT
-     - 111,360
-     - 73.73
-     - 11,519.7
-     - 58.07
+     - 111,142
+     - 73.85
+     - 11,510.3
+     - 58.21
    * - C
-     - eco-c3
+     - eco-c4
      - SLVT
-     - 15,728
-     - 10.41
-     - 2,140.2
-     - 10.79
+     - 15,315
+     - 10.18
+     - 2,078.8
+     - 10.51
    * - C
-     - eco-c3
+     - eco-c4
      - all
-     - 151,036
+     - 150,487
      - 100.00
-     - 19,838.8
+     - 19,773.5
      - 100.00
 
 Resets
@@ -804,38 +805,38 @@ figure is an estimate (see Estimates). Leakage is part of the other columns.
      - workload (ns)
      - energy (nJ)
    * - A
-     - signoff-a3
+     - signoff-a4
      - ``test=workload``, ``func``, TT
-     - 57.71
-     - 4.97
+     - 56.98
+     - 4.26
      - 2.63
-     - 4.88
+     - 4.86
      - 45.23
-     - 1.74
+     - 1.73
      - 28,447.5
-     - 1,642
+     - 1,621
    * - B
-     - signoff-b5
+     - signoff-b6
      - ``test=workload``, ``func``, TT
-     - 57.62
-     - 4.97
-     - 2.62
-     - 4.80
+     - 56.89
+     - 4.26
+     - 2.63
+     - 4.78
      - 45.23
-     - 1.74
+     - 1.73
      - 28,447.5
-     - 1,639
+     - 1,618
    * - C
-     - signoff-c3
+     - signoff-c4
      - ``test=workload``, ``func``, TT
-     - 57.71
-     - 4.97
+     - 56.98
+     - 4.26
      - 2.64
-     - 4.88
+     - 4.86
      - 45.23
-     - 1.74
+     - 1.73
      - 28,447.5
-     - 1,642
+     - 1,621
 
 Supply drop
 ===========
@@ -854,40 +855,40 @@ block, 144 for ``VDD`` and 99 for ``VSS``, with the workload's currents at TT. T
      - worst drop (mV)
      - at
    * - A
-     - signoff-a3
+     - signoff-a4
      - VDD
-     - 0.98
-     - 6.83
+     - 0.97
+     - 6.81
      - ``u_llr1.u_macro``
    * - A
-     - signoff-a3
+     - signoff-a4
      - VSS
-     - 1.31
-     - 9.16
+     - 1.30
+     - 9.12
      - ``clktree_clk_r0_7_m0_leaf0``
    * - B
-     - signoff-b5
+     - signoff-b6
      - VDD
-     - 0.98
-     - 6.83
+     - 0.97
+     - 6.81
      - ``u_llr1.u_macro``
    * - B
-     - signoff-b5
+     - signoff-b6
      - VSS
-     - 1.31
-     - 9.16
+     - 1.30
+     - 9.12
      - ``clktree_clk_r0_7_m0_leaf0``
    * - C
-     - signoff-c3
+     - signoff-c4
      - VDD
-     - 0.98
-     - 6.83
+     - 0.97
+     - 6.81
      - ``u_llr1.u_macro``
    * - C
-     - signoff-c3
+     - signoff-c4
      - VSS
-     - 1.31
-     - 9.16
+     - 1.30
+     - 9.12
      - ``clktree_clk_r0_7_m0_leaf0``
 
 Estimates
@@ -899,7 +900,7 @@ typical view only. These figures rest on it and are estimates:
 - the timing of every path that starts or ends at an SRAM, at SS and FF, where the typical delays
   are derated by 10% instead of being characterized (inside the block only; no path from a port
   reaches an SRAM, and no SRAM drives an output),
-- the SRAM share of power, 45.23 of 57.71 mW on revisions A and C, which is what the view states,
+- the SRAM share of power, 45.23 of 56.98 mW on revisions A and C, which is what the view states,
 - the supply drop, which follows those currents (the worst ``VDD`` point of revisions A and C lies at
   an SRAM, the worst ``VSS`` point at an SRAM's leaf clock buffer).
 

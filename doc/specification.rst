@@ -637,11 +637,13 @@ the further tap buffers that a crowded region hangs on the same parent, which ad
 where a 2 x 2 node drives eight of them. The four-way split is kept to the lower levels, whose
 wires are short. At the top, one buffer would drive about 340 um of wire and four inputs, and the
 next level's input slew would pass the clock slew limit. The setting defaults to 4; a span of 1
-keeps every split binary, as the trunk of the earlier builds full-a1e and full-a2 was built. A global route of the tree stage's database reads
-275.9 to 323.6 ps at SS with the four-way split and 306.3 to 352.2 ps without it (runs
+keeps every split binary, as the trunk of the earlier builds full-a1e and full-a2 was built. A
+global route of the tree stage's database reads 275.9 to 323.6 ps at SS with the four-way split and 306.3 to 352.2 ps without it (runs
 ``tree-q4`` and ``tree-q0``). Routed, the four-way tree reads 247.4 to 287.3 ps with 39.9 ps of
 skew at SS with the flow's extraction, against 277.0 to 316.0 ps for the binary trunk (runs
-``full-q4`` and ``full-a2``), so it meets the build target.
+``full-q4`` and ``full-a2``), so it meets the build target. Revision A is built with it from run
+``full-a3`` on, whose tree is full-q4's: 287.3 ps and 39.9 ps of skew at SS after routing, by the
+own clock check.
 
 SRAMs are clocked like ungated registers, so their clock pins arrive within the registers' span.
 

@@ -144,9 +144,9 @@ edits-rev-b-selftest:
 # database, to ECO_SETUP_MARGIN_X ps of setup slack at SS, the eco's own cells first; the flow's 'run' target pipes its log, so
 # the stage passes only when its database and closing line are written
 # revision B's margin is 1 ps, so that the stage leaves revision A's worst paths (outside the
-# leaf loop: +3.6 ps at sign-off on full-a1e, +17.4 ps on full-a2) alone and every swap counts
-# against the 300-cell goal only where the patch needs it; the gap from the flow's extraction to
-# sign-off is below 0.1 ps
+# leaf loop: +3.6 ps at sign-off on full-a1e, +17.4 ps on full-a2, +30.3 ps on full-a3) alone
+# and every swap counts against the 300-cell goal only where the patch needs it; the gap from
+# the flow's extraction to sign-off is below 0.1 ps
 ECO_SETUP_MARGIN_b ?= 1
 ECO_SETUP_MARGIN_c ?= 5
 eco-timing-rev-b eco-timing-rev-c: eco-timing-rev-%:

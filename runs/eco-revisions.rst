@@ -1,5 +1,5 @@
-Late changes on the base revision's final database (eco-c1, eco-b1, eco-b2, eco-c2, eco-b3, eco-b4, eco-c3)
-=========================================================================================================
+Late changes on the base revision's final database (eco-c1, eco-b1, eco-b2, eco-c2, eco-b3, eco-b4, eco-c3, eco-b5, eco-c4)
+===========================================================================================================================
 
 Revisions B and C are each revision A's final database (run full-a1e, ``build/a1e``) with its own
 functional eco, made by ``make layout-rev-b`` and ``make layout-rev-c`` of ``d0f414d``
@@ -489,6 +489,95 @@ A first release run of C on eco-c3 had been stopped at a landing after 46 minute
 verdict. With ``release-a3`` on A, revisions A and C of the full-a2 set both pass their release
 bars, and release 1.1 is cut from this set. Revision B's release bars cannot pass while its goal
 stays pending, so they were not run.
+
+On the four-way base (eco-b5, eco-c4)
+-------------------------------------
+
+Both revisions were built again on full-a3's final database (``runs/full-a3.rst``), in the same
+clone of ``676e4ef``, by ``make layout-revisions NUM_CORES=14`` (each eco route window on 8
+threads), beside A's sign-off run. Each revision's synthesis was kept by its content stamp: the
+synthesis results of eco-b4 and eco-c3 were copied in, and their stamps matched the patched
+copies' sources. The layouts took 82 minutes in all, side by side. Steps, from ``steps.txt``:
+
+.. code-block:: text
+
+   step                                       eco-b5                 eco-c4
+   edits, with the random-pattern check       2 min 32 s, 1.1 GB     -
+   eco patch, with the whole-netlist proof    25 min 14 s, 2.6 GB    17 min 15 s, 2.6 GB
+   eco route (one window on 8 threads)        24 min 3 s, 9.2 GB     14 min 44 s, 8.9 GB
+   timing stage                               7 min 18 s, 3.5 GB     7 min 28 s, 3.5 GB
+   final report                               20 min 14 s, 5.2 GB    17 min 37 s, 5.2 GB
+   GDS merge                                  55 s, 1.2 GB           47 s, 1.2 GB
+
+The steps took longer than eco-b4's and eco-c3's because A's sign-off run shared the cores.
+
+.. code-block:: text
+
+   eco-b5: 314 cells added, 0 removed, 0 resized, 0 moved
+           nets to route: 613 (1673 pins); largest legalization move 1.993 um; cec: equivalent
+           eco_route: 618 nets routed (5 of them kept nets routed again), 1 windows, no marker
+           eco_route: 5 kept nets routed again: net21738 _044406_ _052449_ _058487_ net35274
+           eco_route_compare: 151547 nets compared, 0 changed; 618 of 618 routed nets have wires
+   eco-c4: 11 cells added (3 registers), 1 removed, 0 resized, 0 moved
+           nets to route: 29 (331 pins); largest legalization move 8.935 um; cec: equivalent
+           eco_route: 31 nets routed (2 of them kept nets routed again), 1 windows, no marker
+           eco_route: 2 kept nets routed again: net21346 u_ctrl.u_status_gate.enable
+   timing stage: before and after, worst slack max 30.29 (B) and 30.32 (C), min 9.05 (flow's
+           extraction); nothing to swap
+
+Revision B's edits are those of eco-b4, the same 314 cells. On this base, none of the kept nets
+that the eco route took up again is a clock net.
+
+Leaf loop (``scripts/closure_slack.tcl``, each final database with the flow's extraction, SS,
+``func``):
+
+.. code-block:: text
+
+   stage              endpoints   A (full-a3)   B (eco-b5)   C (eco-c4)
+   candidate update         288      136.9 ps      44.8 ps     136.9 ps  B: u_dec.metric[0][19] from u_dec.g_pointer[1].pointer[4]
+   penalty sum               88      151.4 ps     151.5 ps     151.4 ps
+   pruning compare          120      287.0 ps     286.4 ps     287.0 ps
+
+On this base the patch spends 92.1 ps of the candidate update's reserve (91.4 ps on full-a2) and
+keeps 44.8 ps.
+
+Sign-off runs, each by ``make signoff-rev-X`` with ``--record``:
+
+- ``signoff-b6`` on eco-b5: SIGNOFF OPEN pbch_eco1, 27 passed, open: goals
+  (``eco_cells_changed`` 314 against 300, from 314 cells added, 0 resized and 0 moved); setup
+  +30.3 ps at SS on revision A's worst path (``u_dec.comp_word[1]`` to
+  ``u_dec.g_flop_stage[1].llr[0][11]``), hold +9.1 ps at FF, 0 slew pins over (worst 269 ps at
+  SS), clock slew 38.3 ps at TT, clk port skew 17.7 ps, drop 1.30% (VSS) and 0.97% (VDD), power
+  56.89 mW; frozen: ports, pins, pin order, outline and clock tree unchanged; equivalence passes;
+  mutants 100% (control 85%); lines and branches 100%.
+- ``signoff-c4`` on eco-c4: SIGNOFF PASS pbch_eco2, 28 passed; setup +30.3 ps at SS on A's worst
+  path (``u_dec.comp_word[1]`` to ``u_dec.g_flop_stage[1].llr[0][11]``), hold +9.1 ps at FF, 0
+  slew pins over (worst 269 ps at SS), clock slew 38.3 ps at TT, clk port skew 17.7 ps, drop
+  1.30% (VSS) and 0.97% (VDD), power 56.98 mW; ``eco_cells_changed`` 11 (11 added, 1 removed, 0
+  resized, 0 moved; at most 300); frozen: ports, pins, pin order and outline unchanged;
+  equivalence passes; mutants 100% (control 85%); lines and branches 100%.
+
+Neither run had the locked limits beside the revision's copy, so ``lock`` was not applicable in
+both. ``signoff lock`` in each copy afterwards gave LOCK PASS (0 of 1 locked files missing or
+changed).
+
+Own checks, run by the same command:
+
+.. code-block:: text
+
+   revision  start    final    SLVT (cells)  clk latest / skew   ring_clk latest / skew  scan shift  four-state
+   A (a3)    45.56%   40.94%   10.18%        287.3 / 39.9 ps     116.5 / 14.4 ps         16 chains   pass
+   B (b5)    45.55%   41.00%   10.36%        287.3 / 39.9 ps     116.5 / 14.4 ps         16 chains   pass
+   C (c4)    45.45%   40.94%   10.18%        287.3 / 39.9 ps     117.6 / 15.4 ps         16 chains   pass
+
+C's sign-off run with its own checks took 1 h 48 min 33 s at ``-j 6`` (21.4 GB at its peak),
+and B's 2 h 2 min 25 s at ``-j 5`` (23.2 GB). For about an hour the two ran side by side, with
+A's sign-off run or hand-off views beside them, and up to 12 GB of swap in use: two sign-off runs
+of this design do not fit the machine's memory without swap, as the README states.
+
+Items are in ``runs/signoff-b6-items.csv`` and ``runs/signoff-c4-items.csv``, and the rows of
+``runs/signoff.csv`` for ``pbch_eco1`` and ``pbch_eco2`` are these runs' records. The release
+bars were not run on this set.
 
 Earlier runs on eco-b1 and eco-c1
 ---------------------------------

@@ -131,4 +131,5 @@ slack (``scripts/closure_slack.tcl``) was not read on this database.
 Revisions B and C start from revision A's final database, and the README's figures, the
 integration notes and releases 1.0 and 1.1 describe the binary trunk of full-a2. full-q4 is
 therefore not revision A until A is built with the four-way split by ``make signoff`` and B and C
-are rebuilt on it.
+are rebuilt on it. Run full-a3 then took its tree stage again at the new default, with the same
+database, and kept its global and detailed routes (``runs/full-a3.rst``).

@@ -297,3 +297,39 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      - 0 from the router and the routing check
      - 19,772 (sign-off)
      - ``full-q4.rst``
+   * - full-a3
+     - ``0372a3f`` (flow of ``676e4ef``)
+     - 4
+     - revision A with the four-way trunk and the eco stage's 20 ps setup margin: tree stage run again at the new default (database identical to full-q4's), full-q4's global and detailed route kept, eco stage and finish, then ``signoff-a4`` with ``--record`` (SIGNOFF PASS, own checks pass, ``clk`` 287.3 ps); figures from sign-off
+     - 137,104 (synthesis)
+     - +30.3
+     - 0
+     - +9.1
+     - 0
+     - 0 from the router and the routing check
+     - 19,772 (sign-off)
+     - ``full-a3.rst``
+   * - eco-b5
+     - ``0372a3f`` with ``eco/rev_b.patch``
+     - 4
+     - revision B on full-a3's final database (``make layout-revisions`` and ``make signoff-rev-b`` of ``676e4ef``): edits (314 cells), eco route on 8 threads, timing stage (nothing to swap), final report, GDS and ``signoff-b6`` (SIGNOFF OPEN, 314 cells against 300); figures from sign-off
+     - 137,106 (synthesis, sign-off count)
+     - +30.3
+     - 0
+     - +9.1
+     - 0
+     - 0 from the router and the routing check
+     - 19,802 (sign-off)
+     - ``eco-revisions.rst``
+   * - eco-c4
+     - ``0372a3f`` with ``eco/rev_c.patch``
+     - 4
+     - revision C on full-a3's final database (``make layout-revisions`` and ``make signoff-rev-c`` of ``676e4ef``): eco patch (11 cells added, 1 removed), eco route on 8 threads, timing stage (nothing to swap), final report, GDS and ``signoff-c4`` (SIGNOFF PASS); figures from sign-off
+     - 136,470 (synthesis, sign-off count)
+     - +30.3
+     - 0
+     - +9.1
+     - 0
+     - 0 from the router and the routing check
+     - 19,773 (sign-off)
+     - ``eco-revisions.rst``

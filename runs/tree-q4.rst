@@ -39,9 +39,10 @@ clock slew limit of 60 ps at TT. The larger trunk buffer of tree-x24 loads each 
 input capacitance and ends 20 ps later. tree-q8 gains 2 ps over tree-q4 for an input slew of
 86 ps. tree-q4 takes 28 ps off the latest arrival at both estimates and keeps the worst trunk
 input slew of the binary trunk. The flow builds it with ``PBCH_TREE_QUAD_SPAN=4``. The setting's
-default of 1 keeps the binary trunk with which revision A was built and signed off, because
-revisions B and C start from A's final database, and the figures of the README and the
-integration notes describe that database.
+default was first kept at 1, the binary trunk with which revision A was then built and signed
+off, because revisions B and C start from A's final database, and the figures of the README and
+the integration notes described that database. Since ``676e4ef`` it is 4, with A, B and C built
+again on it (runs full-a3, eco-b5 and eco-c4).
 
 A review of the change worked cases through it on tree-q4's database: empty quadrants (nine of
 the 32 nodes of 2 x 2 regions drive two or three children, absorbed by the tap sizing), moved

@@ -9,60 +9,72 @@ payload, SFN, half-frame bit, SSB index and CRC status. Configuration and status
 register ring with its own clock. The block is SystemVerilog, implemented flat on ASAP7 at
 800 MHz with OpenROAD-flow-scripts and its own Tcl hooks, with 11 SRAM macros.
 
-![layout of revision A (run full-a2): SRAM macros, unit regions (unnamed logic coloured by its neighbours' unit) and the clk tree](runs/layout.png)
+![layout of revision A (run full-a3): SRAM macros, unit regions (unnamed logic coloured by its neighbours' unit) and the clk tree](runs/layout.png)
 
 Three revisions are built: A, the base; B, A with the path-metric saturation (late change 1); and
 C, A with the second-hypothesis CRC flag in ring status bit 55 (late change 2). B and C are each a
 functional eco on A's final database (`eco/`, `runs/eco-revisions.rst`).
 
-**Status.** `make signoff` from a clean checkout has run to its end, in two sessions on one
-kept build folder: it built revision A (run `full-a2`, commits `16f7843` and `1c2833a`, the same
-flow) and revisions B and C on it (runs `eco-b4` and `eco-c3`), and ran the sign-off and own
-checks of each (`runs/full-a2.rst`, `runs/eco-revisions.rst`). Revision A is
-signed off: `signoff-a3` gives SIGNOFF PASS and every own check passes; its release run
-`release-a3` passes the release bars (SIGNOFF PASS, 29 passed). Revision C is signed off: `signoff-c3` gives SIGNOFF PASS and every own check passes. Revision B is not signed off: `signoff-b5` gives
-SIGNOFF OPEN, with every check passing and one goal open, since its eco adds 314 cells against the
-specification's 300. Three attempts missed that goal (327, 437 and 314 cells), and by the
-reasoning in `runs/eco-revisions.rst` any eco of this change on A's netlist needs 312 or more.
-Release 1.1 is commit `7287970`, tagged `release-1.1`: A
-and C signed off on `full-a2` and `eco-c3` with their release bars passing (`release-a3`,
-`release-c4`), and B as it stands (`eco-b4`, 314 cells), not signed off. Every result of
-release 1.1 is rebuilt by the committed flow alone. Release 1.0 is commit `c1c5fb4`, tagged
-`release-1.0`: A and C signed off on the earlier runs
-`full-a1e` and `eco-c2` with their release bars passing (`release-a1e`, `release-c2`), and B as it stood then
-(`eco-b2`, 437 cells), not signed off. The figures below come from the later runs on `full-a2`.
+**Status.** Revision A is built with the four-way clock trunk and the eco stage's 20 ps setup
+margin, the defaults of the flow since `676e4ef` (run `full-a3`), and is signed off: `signoff-a4`
+gives SIGNOFF PASS and every own check passes. `clk` reaches its register and SRAM pins at 287.3 ps
+at the latest with 39.9 ps of skew at SS, inside the 300 ps and 60 ps build targets, and setup
+closes at +30.3 ps. Revisions B and C were built on it (runs `eco-b5` and `eco-c4`). Revision C is
+signed off: `signoff-c4` gives SIGNOFF PASS and every own check passes. Revision B is not signed off: `signoff-b6` gives SIGNOFF OPEN,
+with every check passing and one goal open, since its eco adds 314 cells against the
+specification's 300. Three
+attempts missed B's goal of 300 cells (327, 437 and 314 cells), and by the reasoning in
+`runs/eco-revisions.rst` any eco of this change on A's netlist needs 312 or more.
+
+full-a3's build folder was a copy of run `full-q4`'s, which had built the same tree with the
+setting given in the environment. The tree stage ran again at the new default and wrote full-q4's
+database byte for byte, so full-q4's global and detailed routes were kept, and the eco stage and
+finish ran again (`runs/full-a3.rst`). `make signoff` from an empty build folder at `676e4ef` has
+not run in one piece; it is expected to repeat these databases at 14 threads.
+
+No release is cut from the full-a3 set yet: its release bars were not run. Release 1.1 is commit
+`7287970`, tagged `release-1.1`: A and C signed off on `full-a2` and `eco-c3` with their release
+bars passing (`release-a3`, `release-c4`), and B as it stood (`eco-b4`, 314 cells), not signed off,
+all with the binary trunk (`clk` 316.0 ps). Every result of release 1.1 is rebuilt by the committed
+flow of `7287970` alone. Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed off
+on the earlier runs `full-a1e` and `eco-c2` with their release bars passing (`release-a1e`,
+`release-c2`), and B as it stood then (`eco-b2`, 437 cells), not signed off. The figures below come
+from the runs on `full-a3`.
 
 | target (specification) | A | B | C | run, commit |
 |---|---|---|---|---|
 | one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 (0.81 of the budget) | 3,564 | 3,564 | each sign-off run's bench, `0372a3f` and each patch |
-| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,106 by sign-off's count (125,153 logic cells) | 136,470 by sign-off's count (124,652 logic cells) | full-a2, signoff-b5, signoff-c3 |
-| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.55% | as A (frozen); 45.45% | own checks of full-a2, eco-b4, eco-c3 |
-| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +17.4 ps | +17.4 ps (A's worst path; the patch keeps 35.3 ps) | +17.4 ps (A's worst path) | signoff-a3, signoff-b5, signoff-c3 (`1c2833a`) |
-| hold at every corner, both modes | +11.6 ps (FF) | +11.6 ps (FF) | +11.6 ps (FF) | same |
-| slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 265 ps at SS) | 0 pins over (worst 265 ps) | 0 pins over (worst 265 ps) | same |
-| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 265.6 to 316.0 ps, skew 39.0 ps | 316.0 ps latest, skew 39.0 ps | 316.0 ps latest, skew 39.0 ps | own clock check on each final database and extraction; earliest from `make handoff-figures` |
-| ring_clk, same limits | 125.5 ps latest, skew 22.5 ps | 125.5 ps latest, skew 22.5 ps | 117.6 ps latest, skew 14.6 ps | same |
-| clock slew at most 60 ps at TT; port skew | 52.1 ps; clk port skew 11.4 ps against 62.5 | 52.1 ps; 11.4 ps | 44.4 ps; 11.4 ps | each sign-off run |
-| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 126.7, penalty sum 144.3, pruning compare 287.9 ps | 35.3, 144.3, 287.5 ps (the change spends 91 ps of the reserve) | 126.7, 144.3, 287.9 ps | `scripts/closure_slack.tcl` on the final databases of full-a2, eco-b4 and eco-c3 (flow's extraction) |
-| layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 47,144 markers of 17 rules that stock blocks break too are not judged) | pass | pass | each sign-off run |
-| static drop at most 3% with the bump feed points | VSS 1.31%, VDD 0.98% | VSS 1.31%, VDD 0.98% | VSS 1.31%, VDD 0.98% | each sign-off run |
-| power on the workload (TT), no limit | 57.71 mW (SRAMs 45.23, an estimate) | 57.62 mW | 57.71 mW | each sign-off run |
+| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,106 by sign-off's count (125,153 logic cells) | 136,470 by sign-off's count (124,652 logic cells) | full-a3, signoff-b6, signoff-c4 |
+| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.55% | as A (frozen); 45.45% | own checks of full-a3, eco-b5, eco-c4 |
+| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +30.3 ps | +30.3 ps (A's worst path; the patch keeps 44.8 ps) | +30.3 ps (A's worst path) | signoff-a4, signoff-b6, signoff-c4 (`676e4ef`) |
+| hold at every corner, both modes | +9.1 ps (FF) | +9.1 ps (FF) | +9.1 ps (FF) | same |
+| slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 269 ps at SS) | 0 pins over (worst 269 ps) | 0 pins over (worst 269 ps) | same |
+| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 236.9 to 287.3 ps, skew 39.9 ps | 287.3 ps latest, skew 39.9 ps | 287.3 ps latest, skew 39.9 ps | own clock check on each final database and extraction; earliest from `make handoff-figures` |
+| ring_clk, same limits | 116.5 ps latest, skew 14.4 ps | 116.5 ps latest, skew 14.4 ps | 117.6 ps latest, skew 15.4 ps | same |
+| clock slew at most 60 ps at TT; port skew | 38.3 ps; clk port skew 17.7 ps against 62.5 | 38.3 ps; 17.7 ps | 38.3 ps; 17.7 ps | each sign-off run |
+| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 136.9, penalty sum 151.4, pruning compare 287.0 ps | 44.8, 151.5, 286.4 ps (the change spends 92 ps of the reserve) | 136.9, 151.4, 287.0 ps | `scripts/closure_slack.tcl` on the final databases of full-a3, eco-b5 and eco-c4 (flow's extraction) |
+| layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 47,105 markers of 16 rules that stock blocks break too are not judged) | pass | pass | each sign-off run |
+| static drop at most 3% with the bump feed points | VSS 1.30%, VDD 0.97% | VSS 1.30%, VDD 0.97% | VSS 1.30%, VDD 0.97% | each sign-off run |
+| power on the workload (TT), no limit | 56.98 mW (SRAMs 45.23, an estimate; clock network 4.26) | 56.89 mW | 56.98 mW | each sign-off run |
 | coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | lines and branches 100%; mutants 100%, control 85% | lines and branches 100%; mutants 100%, control 85% | each sign-off run |
-| final utilization at most 70% and SLVT share at most 32%, own checks | 41.07%; 10.41% of cells | 41.13%; 10.60% | 41.07%; 10.41% | own checks |
+| final utilization at most 70% and SLVT share at most 32%, own checks | 40.94%; 10.18% of cells | 41.00%; 10.36% | 40.94%; 10.18% | own checks |
 | scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | 16 chains pass; pass | 16 chains pass; pass | own checks |
-| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 314 added, 0 resized, 0 moved (314): **miss** | 11 added, 1 removed, 0 resized, 0 moved (11) | signoff-b5, signoff-c3 |
+| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 314 added, 0 resized, 0 moved (314): **miss** | 11 added, 1 removed, 0 resized, 0 moved (11) | signoff-b6, signoff-c4 |
 | macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline and clock tree unchanged | ports, pins, pin order, outline unchanged | same |
-| CI at most 45 minutes | 1,805 s (30.1 min) at the landing of `1c2833a`; 2,070 s (34.5 min, 4 flow threads, beside a flow run, 24 steps passed) on `ba4a9dc` | | | CI runs of `1c2833a` and `ba4a9dc` |
+| CI at most 45 minutes | 1,805 s (30.1 min) at the landing of `1c2833a`, alone; 2,716 s (45.3 min, 24 steps passed) on `676e4ef` with 4 flow threads and 3 jobs at low priority beside two sign-off runs, over the target under that load | | | CI runs of `1c2833a` and `676e4ef` |
 
-Sign-off runs of these figures, by `make signoff` of `1c2833a` on one kept build folder, each by
-the `signoff` command of this machine (1.6d) with `--record` (`runs/signoff.csv`): `signoff-a3`
-(A, run `full-a2`; items in `runs/signoff-a3-items.csv`), `signoff-b5` (B, run `eco-b4`) and
-`signoff-c3` (C, run `eco-c3`), and A's release run `release-a3` (`signoff run signoff/pbch.toml --release`, alone, 60 minutes at `-j 12`). C's release run `release-c4` (`make release-rev-c`, alone, 63 minutes at `-j 12`, 22.3 GB) gives SIGNOFF PASS for `pbch_eco2` with the release bars, 30 passed; B's cannot pass with its goal pending. A first release run of C on eco-c3 was stopped at a landing after 46 minutes, with no verdict. `signoff-a2` is the same
-database's first sign-off run, identical but for the `lock` check, which had no locked limits
-beside it. Earlier runs, which release 1.0 rests on: `signoff-a1e` (A, run `full-a1e`) and its
-release run `release-a1e`, `signoff-b4` (B, run `eco-b3`), and `signoff-c2` (C, run `eco-c2`) and
-its release run `release-c2`; their items are in `runs/` and their steps in `runs/full-a1.rst`
-and `runs/eco-revisions.rst`.
+Sign-off runs of these figures, in a clone of `676e4ef` on full-a3's build folder (`make
+signoff-a`, `make layout-revisions`, `make signoff-rev-c` and `make signoff-rev-b`, the parts of
+`make signoff`), each by the `signoff` command of this machine (1.6d) with `--record`
+(`runs/signoff.csv`): `signoff-a4` (A, run `full-a3`; items in `runs/signoff-a4-items.csv`),
+`signoff-b6` (B, run `eco-b5`) and `signoff-c4` (C, run `eco-c4`). B's and C's copies had no locked
+limits beside them, so their `lock` check was not applicable; `signoff lock` in each copy
+afterwards gave LOCK PASS. Earlier runs, which release 1.1 rests on: `signoff-a3` (A, run
+`full-a2`) and its release run `release-a3`, `signoff-b5` (B, run `eco-b4`), and `signoff-c3` (C,
+run `eco-c3`) and its release run `release-c4`. Release 1.0 rests on `signoff-a1e` (A, run
+`full-a1e`) and its release run `release-a1e`, `signoff-b4` (B, run `eco-b3`), and `signoff-c2`
+(C, run `eco-c2`) and its release run `release-c2`. Their items are in `runs/` and their steps in
+`runs/full-a1.rst`, `runs/full-a2.rst` and `runs/eco-revisions.rst`.
 
 ## What is closed and open
 
@@ -72,8 +84,10 @@ top-level bench, with resets of minimum length in every cycle of both ring trans
 benches; coverage; constraints for `func` and `shift`; the flow from synthesis to GDS with its own
 hooks for the frozen outline, macros, pins, grid, scan swap and stitching, setup repair at
 placement, the designed clock trees (`flow/clock_tree.tcl`, reviewed in the design review's
-"Clock tree plan"), the post-route eco stage (flavour swaps, then new slew, clock and hold cells
-routed on their nets alone by `flow/eco_route.tcl`), and a patch for the wire ends that the
+"Clock tree plan", with the four-way split of the lower trunk levels reviewed in its Q1 to Q5 and
+built by default since `676e4ef`; `clk` meets the 300 ps and 60 ps build targets on full-a3), the post-route eco stage (flavour swaps, then new slew, clock and hold cells
+routed on their nets alone by `flow/eco_route.tcl`; the swaps take every path below a 20 ps
+setup margin since `676e4ef`), and a patch for the wire ends that the
 DEF-to-GDS merge drops; the project's own sign-off scripts, each with a self-test that fails on a
 bad input; the late changes as patches (`eco/rev_b.patch`, `eco/rev_c.patch`) with their benches,
 applied to A's final database by `scripts/eco_patch.tcl` (B's edits written by
@@ -88,7 +102,7 @@ whose reasons and checks are recorded in `runs/rtl-removals.rst`.
 
 Open:
 
-- Revision B's eco adds 314 cells against the specification's 300 (`signoff-b5`,
+- Revision B's eco adds 314 cells against the specification's 300 (`signoff-b6`,
   `signoff/pending`, `runs/eco-revisions.rst`). The change gives 288 register inputs a new
   function, each needing a gate of its own, and each of its 24 words needs an overflow term that
   no net of revision A carries; the kit's cells take no inverted input, so by that reasoning any
@@ -98,42 +112,34 @@ Open:
   difference (`eco-b1`, 327 cells, setup -127.0 ps), the same with the timing stage (`eco-b2`,
   437 cells, +5.4 ps) and edits written for A's netlist (`eco-b3`, 314 cells, no swap, the leaf
   loop keeping 47.9 ps; made again on full-a2 as `eco-b4`, 314 cells, the leaf loop keeping
-  35.3 ps). With this row pending, revision B's verdict is SIGNOFF OPEN, and its release bars
+  35.3 ps, and on full-a3 as `eco-b5`, 314 cells, 44.8 ps). With this row pending, revision B's verdict is SIGNOFF OPEN, and its release bars
   cannot pass.
 - Late change 1 as specified makes a list whose metrics all reach full scale collapse to the
   all-zero word, which passes the CRC (described in the revision B section that its patch adds to
   the specification). This needs a decision before the change is approved.
-- Setup closes at +17.4 ps at sign-off on A (full-a2), under the flow's 20 ps repair margin:
-  global-route repair takes only the worst 5% of endpoints, and the eco stage's swaps stop once
-  nothing fails. The worst path (`u_dec.u_seq.op_stage_hot[5]` to `u_dec.landing_b[219]`) lies
-  outside the leaf loop, which keeps 126.7 ps or more. The late changes' timing stage found
-  nothing to swap on either revision. (full-a1e, which release 1.0 rests on, closed at +3.6 ps.)
-- `clk` misses the 300 ps build target by 16 ps on revisions A, B and C (316.0 ps on full-a2,
-  309.1 ps on full-a1e; limit 350 ps met). A four-way split of the two lowest trunk levels
-  (`PBCH_TREE_QUAD_SPAN=4`, `runs/tree-q4.rst`, reviewed in the design review's Q1 to Q5) meets it:
-  run `full-q4` routed it on full-a2's placement at 247.4 to 287.3 ps with 39.9 ps of skew, and
-  its sign-off run gives SIGNOFF PASS with every own check passing (setup +7.2 ps, clock slew
-  38.3 ps at TT, power 56.97 mW; `runs/full-q4.rst`). The setting defaults to 1, the binary trunk, because B and C
-  start from A's final database and every figure above describes that trunk; the four-way tree
-  becomes revision A's only when `make signoff` builds A with it and B and C again on it.
-- Clock slew at TT reads 52.1 ps on full-a2 (A and B) against the 60 ps limit, at the far sink
-  of one `ring_clk` leaf net (`u_ring.status_copy[33]`, 26.5 um from its BUFx12f); full-a1e read
-  37.7 ps. Revision C, whose eco adds a register to that leaf and routes the net again, reads
-  44.4 ps, so the figure follows full-a2's routing of that one net. It was not traced further.
-- Hold margin: the flow repairs hold to 20 ps at the tree and global-route stages. On full-a2
-  the global-route estimate ended at +20.0 ps, the routed extraction read -7.7 ps at one scan
-  input, and the eco stage's four hold cells closed it, which sign-off read as +11.6 ps at FF
-  (an SRAM data input). The gap between the flow's extraction and sign-off is below 0.1 ps; the
-  estimate at global route is the weak step.
+- Hold margin: the flow repairs hold to 20 ps at the tree and global-route stages. On full-a3
+  (full-q4's global and detailed route) the global-route estimate ended at +20.0 ps, the routed
+  extraction read -5.1 ps, and the eco stage's four hold cells closed it, which sign-off reads as
+  +9.1 ps at FF (the chip enable of SRAM `u_llr1`). The gap between the flow's extraction and
+  sign-off is below 0.1 ps; the estimate at global route is the weak step. (full-a2: -7.7 ps
+  routed, +11.6 ps at sign-off.)
+- The figures of releases 1.0 and 1.1 describe the binary trunk: `clk` at 309.1 ps (full-a1e)
+  and 316.0 ps (full-a2), over the 300 ps build target and inside the 350 ps limit; setup +3.6
+  and +17.4 ps, under the 20 ps margin; and clock slew at TT of 52.1 ps on full-a2 at the far
+  sink of one `ring_clk` leaf net, not traced further. full-a3 reads 287.3 ps, +30.3 ps and
+  38.3 ps.
 - Release 1.0 rests on run full-a1e, which comes from full-a1's detailed route, whose
   global-route database had its trunk rule narrowed to minimum width by a script that is not
   committed; the committed tree stage creates that rule directly, and full-a2 is built by the
   committed flow alone. Release 1.1 is cut from the full-a2 set instead.
 - `make signoff` from an empty build folder has run to its end only across two sessions, on one
-  kept build folder: the first (`16f7843`, 5 h 9 min) built and signed off A, the second
-  (`1c2833a`) kept every A stage by its stamps and ran A's sign-off again, B and C's layouts and
-  their sign-off runs (`runs/full-a2.rst`). Its time in one piece is about 5 h 10 min for A,
-  1 h for both revisions' layouts side by side and 1 h for each revision's sign-off run.
+  kept build folder, and with the flow of `16f7843` and `1c2833a`: the first (5 h 9 min) built and
+  signed off A, the second kept every A stage by its stamps and ran A's sign-off again, B and C's
+  layouts and their sign-off runs (`runs/full-a2.rst`). With the flow of `676e4ef` it has not run
+  from an empty folder: full-a3 started from full-q4's build folder, and its later stages were
+  kept because the tree stage repeated full-q4's database (`runs/full-a3.rst`). Its time in one
+  piece is about 5 h 10 min for A, 1 h 20 min for both revisions' layouts side by side and 1 h to
+  1 h 50 min for each revision's sign-off run, depending on what shares the cores.
 - Detailed routing of the whole design took 2 h 28 min at 48.6 GB in full-a1 (12 threads) and
   1 h 39 min at 48.9 GB in full-a2 (14 threads), the machine's whole memory.
   The M2 end-of-line keep-outs of its first pass (12,903 in full-a1) were traced on two 30 um
@@ -147,9 +153,9 @@ Open:
   of about 32 MB each, which has no setting, and not the threads or the violations
   (`runs/drt-probe.rst`). The flow therefore runs at 14 threads; a smaller batch was not tried.
 - The eco route reroutes kept nets where a new cell's pin needs them: three in revision B's
-  `eco-b1` (one of them a clock leaf net), three signal nets in `eco-b3`, and five in `eco-b4`,
+  `eco-b1` (one of them a clock leaf net), three signal nets in `eco-b3`, five in `eco-b4`,
   one of them a `clk` leaf net (sign-off's frozen clock tree reads no change, but the net's
-  wires differ from A's). Revision B's one window of about 615 nets took 100 minutes on one
+  wires differ from A's), and five signal nets in `eco-b5`. Revision B's one window of about 615 nets took 100 minutes on one
   thread (`eco-b1`), 11 minutes on eight alone (`eco-b3`) and 16 minutes on eight beside
   revision C's route (`eco-b4`); revision C's window took 13 minutes on eight (`eco-c3`) against
   17 on one (`eco-c2`) (`runs/eco-revisions.rst`).
