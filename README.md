@@ -17,14 +17,14 @@ functional eco on A's final database (`eco/`, `runs/eco-revisions.rst`).
 
 **Status.** Revision A is built with the four-way clock trunk and the eco stage's 20 ps setup
 margin, the defaults of the flow since `676e4ef` (run `full-a3`), and is signed off: `signoff-a4`
-gives SIGNOFF PASS and every own check passes. `clk` reaches its register and SRAM pins at 287.3 ps
-at the latest with 39.9 ps of skew at SS, inside the 300 ps and 60 ps build targets, and setup
+gives SIGNOFF PASS and every own check passes. `clk` reaches its register and SRAM pins at 287.3
+ps at the latest with 39.9 ps of skew at SS, inside the 300 ps and 60 ps build targets, and setup
 closes at +30.3 ps. Revisions B and C were built on it (runs `eco-b5` and `eco-c4`). Revision C is
-signed off: `signoff-c4` gives SIGNOFF PASS and every own check passes. Revision B is not signed off: `signoff-b6` gives SIGNOFF OPEN,
-with every check passing and one goal open, since its eco adds 314 cells against the
-specification's 300. Three
-attempts missed B's goal of 300 cells (327, 437 and 314 cells), and by the reasoning in
-`runs/eco-revisions.rst` any eco of this change on A's netlist needs 312 or more.
+signed off: `signoff-c4` gives SIGNOFF PASS and every own check passes. Revision B is not signed
+off: `signoff-b6` gives SIGNOFF OPEN, with every check passing and one goal open, since its eco
+adds 314 cells against the specification's 300. Three attempts missed B's goal of 300 cells (327,
+437 and 314 cells), and by the reasoning in `runs/eco-revisions.rst` any eco of this change on A's
+netlist needs 312 or more.
 
 full-a3's build folder was a copy of run `full-q4`'s, which had built the same tree with the
 setting given in the environment. The tree stage ran again at the new default and wrote full-q4's
@@ -83,19 +83,20 @@ reference model with its generated SSB cases; the whole RTL at full size; the se
 top-level bench, with resets of minimum length in every cycle of both ring transfers, and unit
 benches; coverage; constraints for `func` and `shift`; the flow from synthesis to GDS with its own
 hooks for the frozen outline, macros, pins, grid, scan swap and stitching, setup repair at
-placement, the designed clock trees (`flow/clock_tree.tcl`, reviewed in the design review's
-"Clock tree plan", with the four-way split of the lower trunk levels reviewed in its Q1 to Q5 and
-built by default since `676e4ef`; `clk` meets the 300 ps and 60 ps build targets on full-a3), the post-route eco stage (flavour swaps, then new slew, clock and hold cells
-routed on their nets alone by `flow/eco_route.tcl`; the swaps take every path below a 20 ps
-setup margin since `676e4ef`), and a patch for the wire ends that the
-DEF-to-GDS merge drops; the project's own sign-off scripts, each with a self-test that fails on a
-bad input; the late changes as patches (`eco/rev_b.patch`, `eco/rev_c.patch`) with their benches,
-applied to A's final database by `scripts/eco_patch.tcl` (B's edits written by
-`scripts/eco_saturation_edits.py`) and proved equal to each revision's synthesized netlist, with a timing stage of flavour swaps on the eco-routed database
-(`scripts/eco_timing_run.tcl`); hand-off views by `make handoff` with their check (`doc/integration.rst`);
-the closure slack report (`scripts/closure_slack.tcl`); proofs that the three mutants of the
-control draw that no bench run catches (92, 102, 110) change no port (`tests/proofs`, in CI, and
-the design review's "Mutants that no test can catch").
+placement, the designed clock trees (`flow/clock_tree.tcl`, reviewed in the design review's "Clock
+tree plan", with the four-way split of the lower trunk levels reviewed in its Q1 to Q5 and built
+by default since `676e4ef`; `clk` meets the 300 ps and 60 ps build targets on full-a3), the
+post-route eco stage (flavour swaps, then new slew, clock and hold cells routed on their nets
+alone by `flow/eco_route.tcl`; the swaps take every path below a 20 ps setup margin since
+`676e4ef`), and a patch for the wire ends that the DEF-to-GDS merge drops; the project's own
+sign-off scripts, each with a self-test that fails on a bad input; the late changes as patches
+(`eco/rev_b.patch`, `eco/rev_c.patch`) with their benches, applied to A's final database by
+`scripts/eco_patch.tcl` (B's edits written by `scripts/eco_saturation_edits.py`) and proved equal
+to each revision's synthesized netlist, with a timing stage of flavour swaps on the eco-routed
+database (`scripts/eco_timing_run.tcl`); hand-off views by `make handoff` with their check
+(`doc/integration.rst`); the closure slack report (`scripts/closure_slack.tcl`); proofs that the
+three mutants of the control draw that no bench run catches (92, 102, 110) change no port
+(`tests/proofs`, in CI, and the design review's "Mutants that no test can catch").
 
 The RTL was frozen at `101ac97`; since then it has changed once, for the removals of `0372a3f`,
 whose reasons and checks are recorded in `runs/rtl-removals.rst`.
@@ -107,13 +108,13 @@ Open:
   function, each needing a gate of its own, and each of its 24 words needs an overflow term that
   no net of revision A carries; the kit's cells take no inverted input, so by that reasoning any
   eco of this change on A's netlist takes 312 cells or more. A probe of A's final netlist found no
-  net or pair of nets that carries any word's overflow (`scripts/eco_probe/overflow_terms.py`,
-  0 of 24 words). Three attempts missed: the netlist
-  difference (`eco-b1`, 327 cells, setup -127.0 ps), the same with the timing stage (`eco-b2`,
-  437 cells, +5.4 ps) and edits written for A's netlist (`eco-b3`, 314 cells, no swap, the leaf
-  loop keeping 47.9 ps; made again on full-a2 as `eco-b4`, 314 cells, the leaf loop keeping
-  35.3 ps, and on full-a3 as `eco-b5`, 314 cells, 44.8 ps). With this row pending, revision B's verdict is SIGNOFF OPEN, and its release bars
-  cannot pass.
+  net or pair of nets that carries any word's overflow (`scripts/eco_probe/overflow_terms.py`, 0
+  of 24 words). Three attempts missed: the netlist difference (`eco-b1`, 327 cells, setup -127.0
+  ps), the same with the timing stage (`eco-b2`, 437 cells, +5.4 ps) and edits written for A's
+  netlist (`eco-b3`, 314 cells, no swap, the leaf loop keeping 47.9 ps; made again on full-a2 as
+  `eco-b4`, 314 cells, the leaf loop keeping 35.3 ps, and on full-a3 as `eco-b5`, 314 cells, 44.8
+  ps). With this row pending, revision B's verdict is SIGNOFF OPEN, and its release bars cannot
+  pass.
 - Late change 1 as specified makes a list whose metrics all reach full scale collapse to the
   all-zero word, which passes the CRC (described in the revision B section that its patch adds to
   the specification). This needs a decision before the change is approved.
