@@ -139,7 +139,8 @@ data until the transfer. ``tone_tready`` and ``res_valid`` are low in every cycl
 is in reset, and in the first cycle after ``rst_n`` has been seen high by the core's synchronizer.
 The core's registers reset synchronously, so from power-up until the first ``rst_n`` low has passed
 the synchronizer (three edges of ``clk``) every core output is undefined: a consumer ignores the
-streams until then.
+streams until then. ``rst_n`` acts on the third rising edge of ``clk`` after it falls. A beat or
+result transferred on one of those three edges is taken, and the reset clears what is in flight.
 
 Result word
 ===========
@@ -170,7 +171,8 @@ Result word
      - i_SSB-bar of the reported hypothesis
    * - 54:52
      - ``raw_bits``
-     - payload bits A+5, A+6, A+7 as received (bit 54 is A+5, the MSB of k_SSB for Lmax 4 and 8)
+     - payload bits A+5, A+6, A+7, descrambled and not interpreted (bit 54 is A+5, the MSB of k_SSB
+       for Lmax 4 and 8)
    * - 51:46
      - ``ssb_index``
      - SSB index
@@ -301,7 +303,9 @@ handshake is idle again, so no update is repeated and only an update overwritten
 before it could be sent is lost. The core also asks for the shadow after its own reset; the ring
 answers only once its shadow is valid, and the shadow is invalid after a ring reset until the next
 ``ring_update``. A configuration reaches an SSB only through the tag latched at the SSB's first
-beat, so a transfer during an SSB never changes it.
+beat, so a transfer during an SSB never changes it. A staged value reaches the core's
+configuration at most eight ``ring_clk`` cycles plus eight ``clk`` cycles after its
+``ring_update``, or after ``rst_n`` rises if the core was in reset.
 
 Status transfer
 ---------------
@@ -313,6 +317,11 @@ counting during a transfer. A capture reads the status copy, which is at most te
 ``ring_clk`` cycles plus ten ``clk`` cycles older than the counters (one four-phase round trip
 through two-flop synchronizers in each domain). The snapshot flops have no
 reset, so a reset of the core alone never changes them while the ring may be copying.
+
+After a ring reset the first status copy can be the snapshot that the core held when the reset
+began. The bound holds again from the sixteenth ``ring_clk`` edge after ``ring_rst_n`` rises.
+During a core reset, and until ten ``ring_clk`` cycles plus fifteen ``clk`` cycles after ``rst_n``
+rises, a capture can read the status of before the reset.
 
 Quiet cycles
 ------------
@@ -351,6 +360,7 @@ Resets
 The minimum lengths let the other domain see its handshake partner go idle, and return to idle
 itself, before the reset ends, so neither handshake loses or repeats a transfer. After its own
 reset the core asks for the configuration and keeps ``tone_tready`` low until it holds a valid one.
+At power-up both resets are applied, ``ring_rst_n`` no later than ``rst_n``.
 
 Requests that meet
 ==================

@@ -127,7 +127,8 @@ configuration. A bank and its tag stay occupied from the SSB's first beat until 
 has been transferred on the result port, for dropped and undetected SSBs too. ``tone_tready`` is
 low while the next bank is occupied, while the core is in reset, until the core holds a valid
 configuration, and for the cycle of a configuration copy and the three cycles after it (the
-correlator's sequence states settle in that time).
+correlator's sequence states settle in that time). After the result transfer that frees the next
+bank, ``tone_tready`` stays low for one more cycle.
 
 Framing errors
 --------------
@@ -137,7 +138,7 @@ when the 576th beat arrives without ``tone_tlast``. In the first case ingest sta
 the next beat. In the second it discards beats up to and including the next beat with
 ``tone_tlast``, and starts the new SSB on the beat after it. A dropped SSB keeps its bank and its
 sequence number and produces a result with the framing-error flag set, in its place in the result
-order.
+order. Its result can leave before the discard ends.
 
 DMRS correlator
 ===============
