@@ -58,12 +58,13 @@ the plan and is handled the same way.
      - high
      - Four-phase request and acknowledge both ways, re-armed by either reset; the core asks for
        the configuration after its own reset; the status snapshot is held until acknowledged.
-     - ``min_resets`` (two seeds): each reset alone and both at minimum length; a core reset at
-       every even cycle 0 to 62 of a configuration transfer, a ring reset at each ring cycle 0 to 7
-       of one; in a status transfer, a core reset starting in each ``clk`` cycle 0 to 89 after a
-       count change (odd cycles in one seed, even in the other) and a ring reset in each
-       ``ring_clk`` cycle 0 to 11 after one, which spans a whole handshake round trip at its
-       longest
+     - ``min_resets`` (seeds 1 and 2): each reset alone and both at minimum length; a core reset
+       starting in every ``clk`` cycle 0 to 63 of a configuration transfer and 0 to 89 after a
+       count change (odd cycles in seed 1, even in seed 2), which spans a whole handshake round trip
+       at its longest, and a ring reset in each ``ring_clk`` cycle 0 to 7 of a configuration
+       transfer and 0 to 11 after a count change in both seeds. A run fails when a cycle of its
+       share was not reached or a core reset fell in another cycle. Each run checks only its own
+       half, so the list of runs must keep one odd and one even seed
    * - R6
      - The cycle figure as first defined measured queueing: from the last tone of an SSB queued
        behind another, latency grew to 5,000 to 7,900 cycles while results left every 2,600.

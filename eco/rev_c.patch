@@ -13,10 +13,10 @@ index 4bc690e..336086f 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a6432da..d587adf 100644
+index 550ab81..e3a0052 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -253,7 +253,11 @@ first and reads the ring by capturing and then shifting out ``sr[0]`` first.
+@@ -255,7 +255,11 @@ first and reads the ring by capturing and then shifting out ``sr[0]`` first.
     * - 54
       - ``last_crc_ok``
       - ``crc_ok`` of the last transferred result
@@ -29,7 +29,7 @@ index a6432da..d587adf 100644
       - reserved
       - read as zero
     * - 75:64
-@@ -274,7 +278,7 @@ first and reads the ring by capturing and then shifting out ``sr[0]`` first.
+@@ -276,7 +280,7 @@ first and reads the ring by capturing and then shifting out ``sr[0]`` first.
  
  The "last result" fields are zero after a core reset until the first result is transferred, and
  are zero for a dropped SSB's result; for an undetected SSB they hold its hypotheses and scores and
@@ -39,10 +39,10 @@ index a6432da..d587adf 100644
  Strobes
  -------
 diff --git a/doc/specification.rst b/doc/specification.rst
-index bdbaa6f..7adf6f3 100644
+index f66c702..bd6faf2 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -450,6 +450,26 @@ the second set runs during the first decode. The next SSB's estimation starts on
+@@ -451,6 +451,26 @@ the second set runs during the first decode. The next SSB's estimation starts on
  has been read out of the LLR buffer, and its rate recovery once the channel array is released
  again, so the interval between results is about two decodes plus their CRCs (2,994 cycles measured at P = 4).
  
@@ -142,10 +142,10 @@ index 1f07eb4..d6a3914 100644
  
    // ingest gating
 diff --git a/tb/pbch_tb.sv b/tb/pbch_tb.sv
-index 54e2f2d..bdc7daa 100644
+index 3f86bb3..9da6200 100644
 --- a/tb/pbch_tb.sv
 +++ b/tb/pbch_tb.sv
-@@ -103,8 +103,8 @@ module pbch_tb;
+@@ -106,8 +106,8 @@ module pbch_tb;
      return expect_mem[8 * index + 3][11:0];
    endfunction
  
@@ -156,7 +156,7 @@ index 54e2f2d..bdc7daa 100644
    endfunction
  
    function automatic logic [39:0] case_config(int index);
-@@ -122,16 +122,16 @@ module pbch_tb;
+@@ -125,16 +125,16 @@ module pbch_tb;
    endfunction
  
    function automatic string status_fields(logic [159:0] status);
@@ -177,7 +177,7 @@ index 54e2f2d..bdc7daa 100644
        if (^expect_mem[8 * index] === 1'bx || ^tone_mem[BEATS * index] === 1'bx)
          fail($sformatf("cases: SSB %0d has no data", index));
        else if (word[61] && (word[58] ? flags[5:3] : flags[2:0]) != word[57:55])
-@@ -165,7 +165,7 @@ module pbch_tb;
+@@ -168,7 +168,7 @@ module pbch_tb;
    logic [15:0] count_ssb = '0;
    logic [15:0] count_crc_fail = '0;
    logic [15:0] count_framing = '0;
@@ -186,7 +186,7 @@ index 54e2f2d..bdc7daa 100644
    logic [11:0] last_metric = '0;
    logic [31:0] last_best_score = '0;
    logic [31:0] last_second_score = '0;
-@@ -182,7 +182,7 @@ module pbch_tb;
+@@ -185,7 +185,7 @@ module pbch_tb;
      status[15:0] = count_ssb;
      status[31:16] = count_crc_fail;
      status[47:32] = count_framing;
@@ -195,8 +195,8 @@ index 54e2f2d..bdc7daa 100644
      status[75:64] = last_metric;
      status[111:80] = last_best_score;
      status[143:112] = last_second_score;
-@@ -1359,6 +1359,8 @@ module pbch_tb;
-       reset_in_status_transfer(1'b0, offset);
+@@ -1409,6 +1409,8 @@ module pbch_tb;
+     sweep_check("ring reset in a status transfer", 0, status_ring_cycles - 1, 1);
    endtask
  
 +  `include "pbch_tb_second_crc.svh"
@@ -204,7 +204,7 @@ index 54e2f2d..bdc7daa 100644
    // main
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1382,6 +1384,7 @@ module pbch_tb;
+@@ -1432,6 +1434,7 @@ module pbch_tb;
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
        "min_resets": test_min_resets();

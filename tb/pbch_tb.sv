@@ -8,6 +8,9 @@ module pbch_tb;
   localparam int RING_RESET_MIN = 8;
   localparam real RING_PERIOD_NS = 10.0;
 
+  // a configuration transfer is back to idle within this many ring_clk cycles of its update
+  localparam int CONFIG_TRANSFER_RING_CYCLES = 8;
+
   // a copy of the config or of a status snapshot may lag the core by this much
   localparam real CONFIG_SETTLE_NS = 200.0;
 
@@ -259,6 +262,7 @@ module pbch_tb;
   bit core_started = 1'b0;
   real core_release_ns = -1.0e9;
   real core_clear_ns = -1.0e9;
+  real core_fall_ns = -1.0e9;
   int core_resets = 0;
 
   // protocol tracking
@@ -692,6 +696,7 @@ module pbch_tb;
     align_clk();
     tone_abort = 1'b1;
     rst_n = 1'b0;
+    core_fall_ns = now_ns();
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
     tone_abort = 1'b0;
@@ -1215,11 +1220,39 @@ module pbch_tb;
   endtask
 
   // minimum-length resets from a random state, swept over both transfers
+  real sweep_from_ns = 0.0;
+  int sweep_runs [string][int];
+
   task automatic wait_update_then(int clk_cycles);
     @(update_event);
     @(negedge clk);
+    sweep_from_ns = now_ns();
     wait_clk(clk_cycles);
   endtask
+
+  function automatic void sweep_mark(string sweep, int offset);
+    sweep_runs[sweep][offset]++;
+  endfunction
+
+  // a core reset is counted at the clk cycle in which rst_n really fell
+  function automatic void core_sweep_mark(string sweep, int offset);
+    int landed = int'($floor((core_fall_ns - sweep_from_ns) / clk_period_ns + 0.5));
+    if (landed != offset) fail($sformatf("%s: reset meant for cycle %0d fell in cycle %0d", sweep, offset, landed));
+    sweep_mark(sweep, landed);
+  endfunction
+
+  function automatic void sweep_check(string sweep, int first, int last, int step);
+    int missing[$];
+    int reached = 0;
+    for (int offset = first; offset <= last; offset += step)
+      if (!sweep_runs.exists(sweep) || !sweep_runs[sweep].exists(offset)) missing.push_back(offset);
+      else reached = offset;
+    if (missing.size() != 0)
+      fail($sformatf("%s: %0d of the cycles %0d to %0d by %0d never ran, the first is %0d", sweep, missing.size(),
+                     first, last, step, missing[0]));
+    else
+      note($sformatf("%s: cycles %0d to %0d by %0d all ran", sweep, first, reached, step));
+  endfunction
 
   // a reset of the same kind restarts the status handshake, so the second count change and the
   // transfer that carries it fall at the same point of the handshake in every case
@@ -1239,6 +1272,8 @@ module pbch_tb;
 
     // a core reset keeps the snapshot and the status copy, so a capture inside it reads the counts from before
     if (core) begin
+      align_clk();
+      sweep_from_ns = now_ns();
       wait_clk(offset);
       fork
         core_reset(CORE_RESET_MIN);
@@ -1247,9 +1282,11 @@ module pbch_tb;
           ring_read(88);
         end
       join
+      core_sweep_mark("core reset in a status transfer", offset);
     end else begin
       repeat (offset) @(negedge ring_clk);
       ring_reset(RING_RESET_MIN);
+      sweep_mark("ring reset in a status transfer", offset);
       ring_read(88);
     end
 
@@ -1260,8 +1297,10 @@ module pbch_tb;
 
   task automatic test_min_resets();
     int pair[2];
-    int points = 8;
-    int phase = seed % 2 == 1 ? 2 : 0;
+    int points = CONFIG_TRANSFER_RING_CYCLES;
+    int config_cycles;
+    int status_cycles = int'($ceil(status_window_ns() / clk_period_ns));
+    int status_ring_cycles = int'($ceil(status_window_ns() / RING_PERIOD_NS));
     int frames;
     void'($value$plusargs("points=%d", points));
     power_on(CORE_RESET_MIN, RING_RESET_MIN);
@@ -1290,10 +1329,12 @@ module pbch_tb;
     join
     wait_idle();
 
-    // core reset in each part of a configuration transfer: the last write stays in effect
-    for (int point = 0; point < 2 * points; point++) begin
-      int next = pair[point % 2];
-      int offset = point * 4 + phase;
+    // core reset in each clk cycle of a configuration transfer: the last write stays in effect.
+    // Odd seeds take the odd cycles and even seeds the even ones. The ring clock falls at the same
+    // point of a clk cycle for every seed, and the regression must run one seed of each kind.
+    config_cycles = int'($ceil(points * RING_PERIOD_NS / clk_period_ns));
+    for (int offset = seed % 2; offset < config_cycles; offset += 2) begin
+      int next = pair[offset / 2 % 2];
       fork
         ring_shift_in(case_config(next));
         wait_idle();
@@ -1305,6 +1346,7 @@ module pbch_tb;
           core_reset(CORE_RESET_MIN);
         end
       join
+      core_sweep_mark("core reset in a configuration transfer", offset);
       send_ssb(next);
     end
     wait_idle();
@@ -1322,6 +1364,7 @@ module pbch_tb;
           ring_reset(RING_RESET_MIN);
         end
       join
+      sweep_mark("ring reset in a configuration transfer", offset);
       ring_read(40);
       configure(case_config(next));
       send_ssb(next);
@@ -1353,10 +1396,17 @@ module pbch_tb;
     // each reset alone in every cycle of a status transfer, over one round trip at its longest from
     // a count change; the two seeds take alternate clk cycles
     configure(case_config(pair[1]));
-    for (int offset = seed % 2; offset < int'($ceil(status_window_ns() / clk_period_ns)); offset += 2)
+    for (int offset = seed % 2; offset < status_cycles; offset += 2)
       reset_in_status_transfer(1'b1, offset);
-    for (int offset = 0; offset < int'($ceil(status_window_ns() / RING_PERIOD_NS)); offset++)
+    for (int offset = 0; offset < status_ring_cycles; offset++)
       reset_in_status_transfer(1'b0, offset);
+
+    // this seed's share of every sweep ran
+    config_cycles = int'($ceil(CONFIG_TRANSFER_RING_CYCLES * RING_PERIOD_NS / clk_period_ns));
+    sweep_check("core reset in a configuration transfer", seed % 2, config_cycles - 1, 2);
+    sweep_check("ring reset in a configuration transfer", 0, CONFIG_TRANSFER_RING_CYCLES - 1, 1);
+    sweep_check("core reset in a status transfer", seed % 2, status_cycles - 1, 2);
+    sweep_check("ring reset in a status transfer", 0, status_ring_cycles - 1, 1);
   endtask
 
   // main

@@ -80,7 +80,9 @@ run `eco-c3`) and its release run `release-c4`. Release 1.0 rests on `signoff-a1
 
 Closed: the specification, interface specification and design-review table; the bit-exact
 reference model with its generated SSB cases; the whole RTL at full size; the self-checking
-top-level bench, with resets of minimum length in every cycle of both ring transfers, and unit
+top-level bench, with resets of minimum length in every cycle of both ring transfers (a core reset in
+each `clk` cycle 0 to 63 of a configuration transfer and 0 to 89 of a status transfer, odd cycles in
+seed 1 and even in seed 2, and a ring reset in each `ring_clk` cycle of both), and unit
 benches; coverage; constraints for `func` and `shift`; the flow from synthesis to GDS with its own
 hooks for the frozen outline, macros, pins, grid, scan swap and stitching, setup repair at
 placement, the designed clock trees (`flow/clock_tree.tcl`, reviewed in the design review's "Clock
