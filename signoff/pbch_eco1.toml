@@ -101,8 +101,10 @@ reason = "ingest sends ssb_start and ssb_end through the same two flops from bea
 # eco on the base revision's signed-off database
 [frozen]
 start = "$start"
-# the saturation adds logic alone, so the clock tree keeps its cells, places and sinks
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+# the change adds logic alone: the clock tree keeps its cells, places and sinks, and no cell of the
+# base moves. M8, M9 and the vias that reach them carry only the supply grid
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "M9", "V7", "V8"]
 
 [[goal]]
 figure = "eco_cells_changed"

@@ -101,8 +101,10 @@ reason = "ingest sends ssb_start and ssb_end through the same two flops from bea
 # eco on the base revision's signed-off database
 [frozen]
 start = "$start"
-# the new status flops join existing clock-gate leaves, so the tree's sinks change
-keep = ["ports", "pins", "pin_order", "outline"]
+# the new status flops join existing clock-gate leaves, so the tree's sinks change by them alone.
+# M8, M9 and the vias that reach them carry only the supply grid
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "M9", "V7", "V8"]
 
 [[goal]]
 figure = "eco_cells_changed"
