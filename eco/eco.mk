@@ -129,16 +129,17 @@ edits-rev-b:
 	  $(call eco_log,$(call rev_work,b)/eco/edits.log)
 	tail -n 1 $(call rev_work,b)/eco/edits.log
 
-# the edits' check on a bad input: against revision A's own synthesized netlist, which wraps, it
-# must fail
+# the edits' check on a bad input: against revision A's own synthesized netlist, which wraps and
+# does not normalize the metrics, it must fail at the 288 saturated register inputs and at bit 11
+# of the traceback's path metric
 edits-rev-b-selftest:
 	test -s $(call rev_work,b)/eco/base.v
 	if python3 scripts/eco_saturation_edits.py --db $(call rev_work,b)/eco/base.v \
 	  --revision $(ECO_BASE_RESULTS)/1_2_yosys.v --platform $(FLOW_HOME)/platforms/asap7 \
 	  --edits $(call rev_work,b)/eco/selftest_edits.txt > $(call rev_work,b)/eco/selftest.log 2>&1; then \
 	  echo "edits-rev-b-selftest: FAIL, the check passed revision A's netlist"; exit 1; fi
-	grep -q "differs from the revision at 288 points" $(call rev_work,b)/eco/selftest.log
-	echo "edits-rev-b-selftest: PASS, the check fails on revision A's netlist at the 288 register inputs"
+	grep -q "differs from the revision at 289 points" $(call rev_work,b)/eco/selftest.log
+	echo "edits-rev-b-selftest: PASS, the check fails on revision A's netlist at the 289 register inputs"
 
 # timing stage of a revision: revision A's post-route eco swaps (flow/eco.tcl) on the eco-routed
 # database, to ECO_SETUP_MARGIN_X ps of setup slack at SS, the eco's own cells first; the flow's 'run' target pipes its log, so

@@ -4,6 +4,10 @@
 The metrics saturate where revision A's netlist already forms them: an OR gate on each leaf
 output net, which feeds both the candidate register and the frozen-leaf load of the path
 metric, and one on each path-metric register input for the penalty add.
+
+Every reader of a path metric takes bit 11 through a gate of its own path, AO21 of the register's
+QN and the normalize term, so that the bit reads as clear once all eight paths have it set. The
+normalize gates read the registers' QN directly, and so does the scan chain.
 """
 import argparse
 import os
@@ -32,6 +36,41 @@ def register(netlist, key):
 def buffer_like(netlist, name):
     master = nl.base_master(netlist.masters[name])
     return master.startswith("BUF") or master.startswith("HB")
+
+
+def repeater(netlist, name):
+    # "buffer", "inverter" or None
+    if name == "$port":
+        return None
+    cell = netlist.cell(name)
+    if cell.kind != "comb" or len(cell.inputs()) != 1 or len(cell.outputs()) != 1:
+        return None
+    function = cell.functions.get(cell.outputs()[0], "").replace(" ", "").strip("()")
+    if function == cell.inputs()[0]:
+        return "buffer"
+    if function == "!" + cell.inputs()[0]:
+        return "inverter"
+    return None
+
+
+def repeated(netlist, name):
+    cell = netlist.cell(name)
+    return netlist.insts[name][cell.outputs()[0]], repeater(netlist, name) == "inverter"
+
+
+def scan_load(netlist, name, pin):
+    if name == "$port":
+        return re.fullmatch(r"scan_out\[\d+\]", pin) is not None
+    return netlist.cell(name).kind == "scan_ff" and pin == "SI"
+
+
+def carries_scan(netlist, net):
+    for name, pin in netlist.loads.get(net, []):
+        if scan_load(netlist, name, pin):
+            return True
+        if repeater(netlist, name) and carries_scan(netlist, repeated(netlist, name)[0]):
+            return True
+    return False
 
 
 def root_of(netlist, net):
@@ -152,16 +191,56 @@ def main():
     def inverted_output(flop):
         return netlist.insts[flop]["QN"]
 
+    # normalize term: bit 11 set on all eight paths, one NOR4 for each half
+    qn_top = {leaf: inverted_output(metric_flop[leaf, WIDTH - 1]) for leaf in range(LEAVES)}
+    halves = []
+    for half in range(2):
+        halves.append(new_net(f"normalize{half}"))
+        pins = dict(zip("ABCD", (qn_top[leaf] for leaf in range(4 * half, 4 * half + 4))))
+        new_inst(f"normalize{half}", leaf_cell("NOR4xp75"), {**pins, "Y": halves[half]})
+
+    # gated bit 11 of each path, for every functional load of the register. a buffer or inverter
+    # that also carries the scan chain stays on the register, and its other loads move
+    gated = {}
+    moved = 0
+    for leaf in range(LEAVES):
+        flop = metric_flop[leaf, WIDTH - 1]
+        gated[leaf] = new_net(f"metric{leaf}_top")
+        new_inst(f"metric{leaf}_top", leaf_cell("AO21x2"),
+                 {"A1": halves[0], "A2": halves[1], "B": qn_top[leaf], "Y": gated[leaf]})
+        true_value = None
+        count = 0
+        pending = [(qn_top[leaf], False)]
+        while pending:
+            net, inverted = pending.pop()
+            for name, pin in netlist.loads.get(net, []):
+                if scan_load(netlist, name, pin):
+                    continue
+                if name == "$port":
+                    fail(f"{flop} drives port {pin}")
+                if repeater(netlist, name) and carries_scan(netlist, repeated(netlist, name)[0]):
+                    output, flips = repeated(netlist, name)
+                    pending.append((output, inverted != flips))
+                    continue
+                if inverted and true_value is None:
+                    true_value = new_net(f"metric{leaf}_top_true")
+                    new_inst(f"metric{leaf}_top_true", leaf_cell("INVx2"), {"A": gated[leaf], "Y": true_value})
+                connects.append((name, pin, true_value if inverted else gated[leaf]))
+                count += 1
+        if count == 0:
+            fail(f"{flop} has no functional load")
+        moved += count
+    print(f"eco_saturation_edits: {moved} loads of the metric registers' bit 11 moved to the gated nets")
+
     # saturated leaf outputs. a penalty is at most 128, so a sum past full scale clears bit 11
     # of a metric that has it set, while the unpenalized output equals the metric
     raw_nets = {}
     for leaf in range(LEAVES):
-        top = inverted_output(metric_flop[leaf, WIDTH - 1])
         for output in OUTPUTS:
             raw = {bit: new_net(f"leaf{leaf}_{output}_raw{bit}") for bit in range(WIDTH)}
             raw_nets.update({(leaf, output, bit): raw[bit] for bit in range(WIDTH)})
             over = new_net(f"leaf{leaf}_{output}_over")
-            new_inst(f"leaf{leaf}_{output}_over", leaf_cell("NOR2x2"), {"A": top, "B": raw[11], "Y": over})
+            new_inst(f"leaf{leaf}_{output}_over", leaf_cell("NOR2x2"), {"A": gated[leaf], "B": raw[11], "Y": over})
             for bit in range(WIDTH):
                 net, (driver, pin) = leaf_root[leaf, output, bit]
                 connects.append((driver, pin, raw[bit]))
@@ -211,10 +290,9 @@ def main():
     new_inst("metric_add_not_taken", penalty_cell("NAND2x2"),
              {"A": inverted_output(start), "B": neither, "Y": not_taken})
     for leaf in range(LEAVES):
-        top = metric_flop[leaf, WIDTH - 1]
         over = new_net(f"metric{leaf}_over")
         new_inst(f"metric{leaf}_over", penalty_cell("NOR3x2"),
-                 {"A": not_taken, "B": inverted_output(top), "C": netlist.insts[top]["D"], "Y": over})
+                 {"A": not_taken, "B": gated[leaf], "C": netlist.insts[metric_flop[leaf, WIDTH - 1]]["D"], "Y": over})
         for bit in range(WIDTH):
             flop = metric_flop[leaf, bit]
             saturated = new_net(f"metric{leaf}_sat{bit}")
