@@ -42,18 +42,21 @@ revision letter and the run that made them.
      - database
      - state
    * - A
-     - final database of run ``full-a3`` (the four-way clock trunk; flow of ``676e4ef``)
+     - final database of run ``full-a3`` (the four-way clock trunk; flow of ``676e4ef``), built again
+       from an empty folder as run ``full-a4``, which repeated full-a3's recorded figures
      - signed off: run ``signoff-a4``, SIGNOFF PASS; own checks pass
    * - B
-     - final database of run ``eco-b5``: A's final database with the eco of late change 1 (no cell swapped by the late changes' timing stage)
-     - not signed off: run ``signoff-b6`` gives SIGNOFF OPEN, every check passing (setup +30.3 ps at SS), with the goal of at most 300 cells changed open at 314 (314 added); own checks pass
+     - final database of run ``eco-b6``: full-a4's final database with the eco of late change 1, with normalized metrics
+     - not signed off: no sign-off run of eco-b6 yet, and its eco adds 324 cells against at most 300
    * - C
-     - final database of run ``eco-c4``: A's final database with the eco of late change 2 (no cell swapped by the late changes' timing stage)
-     - signed off: run ``signoff-c4``, SIGNOFF PASS; own checks pass
+     - final database of run ``eco-c4``: full-a3's final database with the eco of late change 2 (no cell swapped by the late changes' timing stage), built again on full-a4 as run ``eco-c5``
+     - signed off by run ``signoff-c4`` (SIGNOFF PASS, own checks pass) with a frozen table of ports, pins, pin order and outline; its sign-off with the clock tree, placement and supply-only layers also frozen is not run yet
 
 Release 1.0 was handed over from the earlier runs ``full-a1e``, ``eco-b2`` and ``eco-c2``, and
-release 1.1 from ``full-a2``, ``eco-b4`` and ``eco-c3``, both with the binary clock trunk; the
-figures below are those of the runs above, from which no release is cut yet.
+release 1.1 from ``full-a2``, ``eco-b4`` and ``eco-c3``, both with the binary clock trunk. The
+figures below are those of ``full-a3``, ``eco-b5`` and ``eco-c4``, from which no release is cut.
+``eco-b5`` is revision B with the saturation alone (``eco/rev_b.patch`` at ``62c89bb``); revision B
+as it is now (``eco-b6``) has no hand-off views yet.
 
 Views
 =====

@@ -1,5 +1,5 @@
-Late changes on the base revision's final database (eco-c1, eco-b1, eco-b2, eco-c2, eco-b3, eco-b4, eco-c3, eco-b5, eco-c4)
-===========================================================================================================================
+Late changes on the base revision's final database (eco-c1, eco-b1, eco-b2, eco-c2, eco-b3, eco-b4, eco-c3, eco-b5, eco-c4, eco-b6, eco-c5)
+===========================================================================================================================================
 
 Revisions B and C are each revision A's final database (run full-a1e, ``build/a1e``) with its own
 functional eco, made by ``make layout-rev-b`` and ``make layout-rev-c`` of ``d0f414d``
@@ -578,6 +578,117 @@ of this design do not fit the machine's memory without swap, as the README state
 Items are in ``runs/signoff-b6-items.csv`` and ``runs/signoff-c4-items.csv``, and the rows of
 ``runs/signoff.csv`` for ``pbch_eco1`` and ``pbch_eco2`` are these runs' records. The release
 bars were not run on this set.
+
+Normalized metrics in revision B (eco-b6, eco-c5)
+-------------------------------------------------
+
+Revision B as patched up to ``62c89bb`` saturated absolute path metrics. Bits 0 to 246 are frozen
+and only path 0 is active there, so with LLRs near full scale path 0 passed 4,095 before the first
+information bit. Every candidate then read 4,095, the compare saw only ties, path 0 took decision
+0 at every information bit, and the all-zero word passed CRC24C, which has no initial value. A
+noise SSB at cell ID 969, Lmax 64, LLR shift 14 gave ``crc_ok`` 1 with MIB 0x761d50 and SFN 953,
+where A gives ``crc_ok`` 0, and the case ``SSB_WRAP`` gave such a pass too. The patch since
+``a9f1c5c`` clears bit 11 of every metric wherever it is read when all eight paths have it set
+(the specification's revision B section), so the best path stays below 2,048 at the input of
+every addition and only paths far behind it saturate.
+
+``model/metric_study.py`` in B's copy decodes 28 noise SSBs, 28 weak SSBs (QPSK at about 4,096 a
+component, Gaussian noise of sigma 6,000) and 28 decoys (antenna 0 the DMRS of another hypothesis
+at 1.6 times the gain, antenna 1 the SSB, noise of sigma 2,000) at that configuration, with four
+kinds of metric arithmetic on the model (seed 1, P = 4):
+
+.. code-block:: text
+
+   metrics               decodes  decoded  false differ   decoded and false by kind
+   saturating (old B)         89        0     84     84   noise 0, 28  weak 0, 28  decoy 0, 28
+   normalized (B)            166       30      0      0   noise 0, 0  weak 2, 0  decoy 28, 0
+   unbounded                 166       30      0      0   noise 0, 0  weak 2, 0  decoy 28, 0
+   wrapping (A)              167       29      0     21   noise 0, 0  weak 1, 0  decoy 28, 0
+
+"differ" counts result words that differ from those of unbounded metrics. Seed 2 and P = 8 give
+the same picture. B normalized 476 times over the 166 decodes and never saturated, so saturation
+is reached only by the directed cases of ``tests/unit/polar_dec/run_full_scale.sh``. The three
+new top-level cases (``SSB_FULL_NOISE``, ``SSB_FULL_WRAP``, ``SSB_FULL_DECOY``) run in B's
+``offsets`` bench run. On the previous patch's RTL they fail with the lines below (``SSB_WRAP``
+and the ``workload``, ``backpressure`` and ``order`` runs failed as well), and they pass on the
+mended RTL (``make bench-rev-b``):
+
+.. code-block:: text
+
+   ERROR result of SSB 0 (case 23) is 29e0c949286f5810, expected 2980c32066171010      (SSB_WRAP)
+   ERROR result of SSB 2 (case 26) is a8805dcbb0ea800e, expected a0ec41342947000e      (SSB_FULL_NOISE)
+   ERROR result of SSB 3 (case 27) is e9e0c949286f580d, expected e980c3206617100d      (SSB_FULL_WRAP)
+   ERROR result of SSB 0 (case 28) is 2a815dcbb0ea8034, expected 2d5abaab548ed034      (SSB_FULL_DECOY)
+
+The eco (``scripts/eco_saturation_edits.py`` of ``490b9e4``) keeps the 314 saturation cells and
+adds the normalize term as two NOR4 gates on the bit-11 metric registers and an AO21 gate a path,
+to which every functional load of that register moves; the scan chain stays on the register. Both
+revisions were built on full-a4's final database by ``make layout-revisions NUM_CORES=14`` at
+``490b9e4``, B's and C's synthesis kept by their stamps from runs beside A's flow. Steps, from
+``steps.txt``:
+
+.. code-block:: text
+
+   step                                       eco-b6                 eco-c5
+   edits, with the random-pattern check       2 min 10 s, 1.1 GB     -
+   eco patch, with the whole-netlist proof    8 min 32 s, 2.6 GB     10 min 38 s, 2.6 GB
+   eco route (one window on 8 threads)        26 min 3 s, 10.2 GB    12 min 54 s, 9.0 GB
+   timing stage                               4 min 35 s, 3.5 GB     4 min 4 s, 3.5 GB
+   final report                               9 min 45 s, 5.2 GB     10 min 13 s, 5.2 GB
+   GDS merge                                  29 s, 1.2 GB           35 s, 1.2 GB
+
+.. code-block:: text
+
+   eco-b6: 324 cells added, 0 removed, 0 resized, 0 moved (by the eco patch's count)
+           edits: 39 loads of the metric registers' bit 11 moved to the gated nets, 78 metric
+           update pins moved to the unsaturated outputs; equal to B's netlist on 2,048 patterns
+           nets to route: 623 (1715 pins); largest legalization move 1.855 um; cec: equivalent
+           eco_route: 634 nets routed (11 of them kept nets routed again), 1 windows, no marker
+           eco_route_compare: 151541 nets compared, 0 changed; 634 of 634 routed nets have wires
+   eco-c5: 11 cells added (3 registers), 1 removed, 0 resized, 0 moved
+           nets to route: 29 (331 pins); largest legalization move 8.935 um; cec: equivalent
+           eco_route: 31 nets routed (2 of them kept nets routed again), 1 windows, no marker
+           eco_route_compare: 151830 nets compared, 0 changed; 31 of 31 routed nets have wires
+   timing stage: before and after, worst slack max 30.33 (B) and 30.32 (C), min 9.05 (flow's
+           extraction); nothing to swap
+
+Leaf loop (``scripts/closure_slack.tcl``, each final database with the flow's extraction, SS,
+``func``):
+
+.. code-block:: text
+
+   stage              endpoints   A (full-a4)   B (eco-b6)   C (eco-c5)
+   candidate update         288      136.9 ps      47.8 ps     136.9 ps  B: u_dec.metric[0][22] from u_dec.g_pointer[1].pointer[4]
+   penalty sum               88      151.4 ps     151.4 ps     151.4 ps
+   pruning compare          120      287.0 ps     286.1 ps     287.0 ps
+
+The normalized patch spends 89.1 ps of the candidate update's reserve and keeps 47.8 ps, below the
+80 ps that the leaf loop keeps for the change, as the saturation alone did on full-a3 (44.8 ps).
+The worst setup slack of each design is 30.3 ps, on A's path.
+
+Sign-off runs of eco-b6 and eco-c5 with the fuller frozen tables have not been made. The frozen
+check alone ran in each revision's copy on the database of the timing stage (``signoff run
+signoff/pbch_eco1.toml --only frozen -D final=6_1_fill`` with the ``results`` and ``start`` of
+``make signoff-rev-b``, and likewise for C), which the final report changes in no cell or wire.
+C's first run, before its table listed the flag's registers and the removed cell, failed on
+exactly those:
+
+.. code-block:: text
+
+   pbch_eco1 (eco-b6)   PASS  frozen  10 of 10 items passed: ports, pins, pin_order, outline,
+                        clock_tree, placement, layer/M8, layer/M9, layer/V7, layer/V8
+                        cells_added=324 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=634
+   pbch_eco2 (eco-c5)   FAIL  frozen  8 of 10 items passed
+                        fail clock_tree: 3 changes: u_ctrl.last_second_crc_ok$_SDFF_PN0_ (added),
+                          u_ring.snapshot[55]$_DFFE_PP_ (added), u_ring.status_copy[55]$_SDFF_PN0_ (added)
+                        fail placement: 1 changes: _235910_ (removed)
+   pbch_eco2 (eco-c5)   PASS  frozen  11 of 11 items passed, with frozen.except
+                        note: clock_tree: frozen.except allows 3 changes
+                        note: placement: frozen.except allows 1 changes
+                        cells_added=11 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=32
+
+``_235910_`` is the NOR2 that formed the next value of the ring shift register's bit 95 (status bit
+55, reserved in the base); the eco replaces it by the logic that loads the flag.
 
 Earlier runs on eco-b1 and eco-c1
 ---------------------------------

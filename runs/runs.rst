@@ -333,3 +333,39 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
      - 0 from the router and the routing check
      - 19,773 (sign-off)
      - ``eco-revisions.rst``
+   * - full-a4
+     - ``0372a3f`` (flow of ``676e4ef``)
+     - 4
+     - revision A from an empty build folder on a new machine, ``make finish NUM_CORES=14`` at ``62c89bb``: every stage run, the flow's figures those of full-a3 (first-pass violations, eco stage); no sign-off run; figures from the eco stage's extraction
+     - 137,104 (synthesis)
+     - +20.09 (flow's extraction)
+     - 0
+     - -5.08 before the hold cells (flow's extraction)
+     - 0
+     - 0 from the router
+     - 19,772 (own check)
+     - ``full-a4.rst``
+   * - eco-b6
+     - ``0372a3f`` with ``eco/rev_b.patch`` of ``a9f1c5c``
+     - 4
+     - revision B with normalized metrics on full-a4's final database (``make layout-revisions`` at ``490b9e4``): edits (324 cells) checked on 2,048 random patterns, eco patch with the whole-netlist proof (equivalent), eco route on 8 threads (no marker), timing stage (nothing to swap), final report, GDS, and the frozen check alone (pass, 10 items); no sign-off run; figures from the timing stage's extraction
+     - 137,133 (synthesis)
+     - +30.33
+     - 0
+     - +9.05
+     - 0
+     - 0 markers from the eco route
+     -
+     - ``eco-revisions.rst``
+   * - eco-c5
+     - ``0372a3f`` with ``eco/rev_c.patch``
+     - 4
+     - revision C on full-a4's final database (``make layout-revisions`` at ``490b9e4``): eco patch (11 cells added, 1 removed) with the whole-netlist proof (equivalent), eco route on 8 threads (no marker), timing stage (nothing to swap), final report, GDS, and the frozen check alone (pass, 11 items with 4 listed changes); no sign-off run; figures from the timing stage's extraction
+     - 136,481 (synthesis)
+     - +30.32
+     - 0
+     - +9.05
+     - 0
+     - 0 markers from the eco route
+     -
+     - ``eco-revisions.rst``

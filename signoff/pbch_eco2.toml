@@ -105,6 +105,8 @@ start = "$start"
 # M8, M9 and the vias that reach them carry only the supply grid
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9", "V7", "V8"]
+except = ["u_ctrl.last_second_crc_ok$_SDFF_PN0_", "u_ring.snapshot[55]$_DFFE_PP_", "u_ring.status_copy[55]$_SDFF_PN0_", "_235910_"]
+reason = "the flag's three registers are new sinks of the clk and ring_clk leaves that drive their neighbours; _235910_ drove the ring shift register's bit 95 (status bit 55, reserved in the base) and gives way to the logic that loads the flag"
 
 [[goal]]
 figure = "eco_cells_changed"

@@ -19,18 +19,19 @@ functional eco on A's final database (`eco/`, `runs/eco-revisions.rst`).
 margin, the defaults of the flow since `676e4ef` (run `full-a3`), and is signed off: `signoff-a4`
 gives SIGNOFF PASS and every own check passes. `clk` reaches its register and SRAM pins at 287.3
 ps at the latest with 39.9 ps of skew at SS, inside the 300 ps and 60 ps build targets, and setup
-closes at +30.3 ps. Revisions B and C were built on it (runs `eco-b5` and `eco-c4`). Revision C is
-signed off: `signoff-c4` gives SIGNOFF PASS and every own check passes. Revision B is not signed
-off: `signoff-b6` gives SIGNOFF OPEN, with every check passing and one goal open, since its eco
-adds 314 cells against the specification's 300. Three attempts missed B's goal of 300 cells (327,
-437 and 314 cells), and by the reasoning in `runs/eco-revisions.rst` any eco of this change on A's
-netlist needs 312 or more.
+closes at +30.3 ps. Run `full-a4` built A again from an empty build folder by `make finish
+NUM_CORES=14` at `62c89bb`, whose flow is that of `676e4ef`, and repeated every figure that full-a3's record gives
+for those stages (`runs/full-a4.rst`). full-a4 has no sign-off run of its own.
 
-full-a3's build folder was a copy of run `full-q4`'s, which had built the same tree with the
-setting given in the environment. The tree stage ran again at the new default and wrote full-q4's
-database byte for byte, so full-q4's global and detailed routes were kept, and the eco stage and
-finish ran again (`runs/full-a3.rst`). `make signoff` from an empty build folder at `676e4ef` has
-not run in one piece; it is expected to repeat these databases at 14 threads.
+Revision B normalizes its saturating path metrics before every addition since `a9f1c5c` (the
+specification's revision B section, `runs/eco-revisions.rst`). Its eco on full-a4's final database (run `eco-b6`) adds 324 cells and is
+proved equal to the changed RTL, but its sign-off run has not been made, so B is not signed off,
+and its eco misses the specification's 300 cells. Revision C was built again on the same database
+(run `eco-c5`). Its sign-off run `signoff-c4` (on `eco-c4`, built on full-a3) gave SIGNOFF PASS
+with every own check passing, but its frozen table then held ports, pins, pin order and outline
+alone. The tables of both revisions now also hold the clock tree, the placement and the
+supply-only layers; only the frozen check has run with them, alone (B 10 of 10 items, C 11 of 11 with
+its four listed changes), so C's sign-off with them is open too.
 
 No release is cut from the full-a3 set yet: its release bars were not run. Release 1.1 is commit
 `7287970`, tagged `release-1.1`: A and C signed off on `full-a2` and `eco-c3` with their release
@@ -39,35 +40,36 @@ all with the binary trunk (`clk` 316.0 ps). Every result of release 1.1 is rebui
 flow of `7287970` alone. Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed off
 on the earlier runs `full-a1e` and `eco-c2` with their release bars passing (`release-a1e`,
 `release-c2`), and B as it stood then (`eco-b2`, 437 cells), not signed off. The figures below come
-from the runs on `full-a3`.
+from the runs on `full-a3`, and for revision B from its current patch where a run of it exists.
 
-| target (specification) | A | B | C | run, commit |
+| target (specification) | A | B (normalized metrics) | C | run, commit |
 |---|---|---|---|---|
-| one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 (0.81 of the budget) | 3,564 | 3,564 | each sign-off run's bench, `0372a3f` and each patch |
-| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,106 by sign-off's count (125,153 logic cells) | 136,470 by sign-off's count (124,652 logic cells) | full-a3, signoff-b6, signoff-c4 |
-| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.55% | as A (frozen); 45.45% | own checks of full-a3, eco-b5, eco-c4 |
-| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +30.3 ps | +30.3 ps (A's worst path; the patch keeps 44.8 ps) | +30.3 ps (A's worst path) | signoff-a4, signoff-b6, signoff-c4 (`676e4ef`) |
-| hold at every corner, both modes | +9.1 ps (FF) | +9.1 ps (FF) | +9.1 ps (FF) | same |
-| slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 269 ps at SS) | 0 pins over (worst 269 ps) | 0 pins over (worst 269 ps) | same |
-| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 236.9 to 287.3 ps, skew 39.9 ps | 287.3 ps latest, skew 39.9 ps | 287.3 ps latest, skew 39.9 ps | own clock check on each final database and extraction; earliest from `make handoff-figures` |
-| ring_clk, same limits | 116.5 ps latest, skew 14.4 ps | 116.5 ps latest, skew 14.4 ps | 117.6 ps latest, skew 15.4 ps | same |
-| clock slew at most 60 ps at TT; port skew | 38.3 ps; clk port skew 17.7 ps against 62.5 | 38.3 ps; 17.7 ps | 38.3 ps; 17.7 ps | each sign-off run |
-| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 136.9, penalty sum 151.4, pruning compare 287.0 ps | 44.8, 151.5, 286.4 ps (the change spends 92 ps of the reserve) | 136.9, 151.4, 287.0 ps | `scripts/closure_slack.tcl` on the final databases of full-a3, eco-b5 and eco-c4 (flow's extraction) |
-| layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 47,105 markers of 16 rules that stock blocks break too are not judged) | pass | pass | each sign-off run |
-| static drop at most 3% with the bump feed points | VSS 1.30%, VDD 0.97% | VSS 1.30%, VDD 0.97% | VSS 1.30%, VDD 0.97% | each sign-off run |
-| power on the workload (TT), no limit | 56.98 mW (SRAMs 45.23, an estimate; clock network 4.26) | 56.89 mW | 56.98 mW | each sign-off run |
-| coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | lines and branches 100%; mutants 100%, control 85% | lines and branches 100%; mutants 100%, control 85% | each sign-off run |
-| final utilization at most 70% and SLVT share at most 32%, own checks | 40.94%; 10.18% of cells | 41.00%; 10.36% | 40.94%; 10.18% | own checks |
-| scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | 16 chains pass; pass | 16 chains pass; pass | own checks |
-| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 314 added, 0 resized, 0 moved (314): **miss** | 11 added, 1 removed, 0 resized, 0 moved (11) | signoff-b6, signoff-c4 |
-| macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline and clock tree unchanged | ports, pins, pin order, outline unchanged | same |
-| CI at most 45 minutes | 1,805 s (30.1 min) at the landing of `1c2833a`, alone; 2,716 s (45.3 min, 24 steps passed) on `676e4ef` with 4 flow threads and 3 jobs at low priority beside two sign-off runs, over the target under that load | | | CI runs of `1c2833a` and `676e4ef` |
+| one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 (0.81 of the budget) | 3,564 (bench of `make bench-rev-b` at `a9f1c5c`) | 3,564 | each sign-off run's bench, `0372a3f` and each patch |
+| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | not run on the current patch | 136,470 by sign-off's count (124,652 logic cells) | full-a3, signoff-c4 |
+| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); own checks not run on the current patch | as A (frozen); 45.45% | own checks of full-a3, eco-c4 |
+| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +30.3 ps | not run on the current patch | +30.3 ps (A's worst path) | signoff-a4, signoff-c4 (`676e4ef`) |
+| hold at every corner, both modes | +9.1 ps (FF) | not run on the current patch | +9.1 ps (FF) | same |
+| slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 269 ps at SS) | not run on the current patch | 0 pins over (worst 269 ps) | same |
+| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 236.9 to 287.3 ps, skew 39.9 ps | not run on the current patch | 287.3 ps latest, skew 39.9 ps | own clock check on each final database and extraction; earliest from `make handoff-figures` |
+| ring_clk, same limits | 116.5 ps latest, skew 14.4 ps | not run on the current patch | 117.6 ps latest, skew 15.4 ps | same |
+| clock slew at most 60 ps at TT; port skew | 38.3 ps; clk port skew 17.7 ps against 62.5 | not run on the current patch | 38.3 ps; 17.7 ps | each sign-off run |
+| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 136.9, penalty sum 151.4, pruning compare 287.0 ps | 47.8, 151.4, 286.1 ps (the change spends 89 ps of the candidate update's reserve) | 136.9, 151.4, 287.0 ps | `scripts/closure_slack.tcl` on the final databases of full-a3, eco-b6 and eco-c4 (flow's extraction) |
+| layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 47,105 markers of 16 rules that stock blocks break too are not judged) | not run on the current patch | pass | each sign-off run |
+| static drop at most 3% with the bump feed points | VSS 1.30%, VDD 0.97% | not run on the current patch | VSS 1.30%, VDD 0.97% | each sign-off run |
+| power on the workload (TT), no limit | 56.98 mW (SRAMs 45.23, an estimate; clock network 4.26) | not run on the current patch | 56.98 mW | each sign-off run |
+| coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | not run on the current patch | lines and branches 100%; mutants 100%, control 85% | each sign-off run |
+| final utilization at most 70% and SLVT share at most 32%, own checks | 40.94%; 10.18% of cells | not run on the current patch | 40.94%; 10.18% | own checks |
+| scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | not run on the current patch | 16 chains pass; pass | own checks |
+| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 324 added, 0 resized, 0 moved (324): **miss** | 11 added, 1 removed, 0 resized, 0 moved (11) | eco-b6 (eco patch count), signoff-c4 |
+| macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline, clock tree, placement and the layers M8, M9, V7 and V8 unchanged | the same, with the flag's three registers as new clock sinks and one cell removed, as listed (signoff-c4 on eco-c4 judged ports, pins, pin order and outline) | frozen check alone on eco-b6 and eco-c5; signoff-c4 for C's four items |
+| CI aims at 20 minutes | 2,334 s (38.9 min) at the landing of `62c89bb`; 2,399 s (40.0 min, 24 steps passed) on `a9f1c5c` with 4 flow threads and 3 jobs at low priority beside revision A's flow: **miss** (synthesis and global placement, then the placement checks; see Building and testing) | | | landing CI of `62c89bb`, CI run of `a9f1c5c` |
 
 Sign-off runs of these figures, in a clone of `676e4ef` on full-a3's build folder (`make
 signoff-a`, `make layout-revisions`, `make signoff-rev-c` and `make signoff-rev-b`, the parts of
 `make signoff`), each by the `signoff` command of this machine (1.6d) with `--record`
-(`runs/signoff.csv`): `signoff-a4` (A, run `full-a3`; items in `runs/signoff-a4-items.csv`),
-`signoff-b6` (B, run `eco-b5`) and `signoff-c4` (C, run `eco-c4`). B's and C's copies had no locked
+(`runs/signoff.csv`): `signoff-a4` (A, run `full-a3`; items in `runs/signoff-a4-items.csv`) and
+`signoff-c4` (C, run `eco-c4`). `signoff-b6` on `eco-b5` judged revision B with the saturation
+alone, the patch of `62c89bb`, and no longer describes B. B's and C's copies had no locked
 limits beside them, so their `lock` check was not applicable; `signoff lock` in each copy
 afterwards gave LOCK PASS. Earlier runs, which release 1.1 rests on: `signoff-a3` (A, run
 `full-a2`) and its release run `release-a3`, `signoff-b5` (B, run `eco-b4`), and `signoff-c3` (C,
@@ -105,21 +107,22 @@ whose reasons and checks are recorded in `runs/rtl-removals.rst`.
 
 Open:
 
-- Revision B's eco adds 314 cells against the specification's 300 (`signoff-b6`,
-  `signoff/pending`, `runs/eco-revisions.rst`). The change gives 288 register inputs a new
-  function, each needing a gate of its own, and each of its 24 words needs an overflow term that
-  no net of revision A carries; the kit's cells take no inverted input, so by that reasoning any
-  eco of this change on A's netlist takes 312 cells or more. A probe of A's final netlist found no
-  net or pair of nets that carries any word's overflow (`scripts/eco_probe/overflow_terms.py`, 0
-  of 24 words). Three attempts missed: the netlist difference (`eco-b1`, 327 cells, setup -127.0
-  ps), the same with the timing stage (`eco-b2`, 437 cells, +5.4 ps) and edits written for A's
-  netlist (`eco-b3`, 314 cells, no swap, the leaf loop keeping 47.9 ps; made again on full-a2 as
-  `eco-b4`, 314 cells, the leaf loop keeping 35.3 ps, and on full-a3 as `eco-b5`, 314 cells, 44.8
-  ps). With this row pending, revision B's verdict is SIGNOFF OPEN, and its release bars cannot
-  pass.
-- Late change 1 as specified makes a list whose metrics all reach full scale collapse to the
-  all-zero word, which passes the CRC (described in the revision B section that its patch adds to
-  the specification). This needs a decision before the change is approved.
+- Revisions B and C have not been signed off since B's metrics were normalized and both frozen
+  tables were filled out. Their layouts `eco-b6` and `eco-c5` stand on full-a4's final database;
+  their sign-off runs (`make signoff-rev-b`, `make signoff-rev-c`, about two hours each, one at a
+  time) and hand-off views are the next step.
+- Revision B's eco adds 324 cells against the specification's 300 (`signoff/pending`,
+  `runs/eco-revisions.rst`). The saturation gives 288 register inputs a new function, each needing
+  a gate of its own, and each of its 24 words needs an overflow term that no net of revision A
+  carries; the kit's cells take no inverted input, so by that reasoning any eco of the saturation
+  on A's netlist takes 312 cells or more, and the normalization adds its term and a gate on each
+  path's bit 11 (10 cells). A probe of A's final netlist found no net or pair of nets that carries
+  any word's overflow (`scripts/eco_probe/overflow_terms.py`, 0 of 24 words). Three attempts at
+  the saturation alone missed: the netlist difference (`eco-b1`, 327 cells, setup -127.0 ps), the
+  same with the timing stage (`eco-b2`, 437 cells, +5.4 ps) and edits written for A's netlist
+  (`eco-b3` to `eco-b5`, 314 cells). Those attempts ran the saturation-only patch, which is
+  `eco/rev_b.patch` at `62c89bb`. With this row pending, revision B's verdict can be SIGNOFF OPEN at best, and its
+  release bars cannot pass.
 - Hold margin: the flow repairs hold to 20 ps at the tree and global-route stages. On full-a3
   (full-q4's global and detailed route) the global-route estimate ended at +20.0 ps, the routed
   extraction read -5.1 ps, and the eco stage's four hold cells closed it, which sign-off reads as
@@ -138,11 +141,12 @@ Open:
 - `make signoff` from an empty build folder has run to its end only across two sessions, on one
   kept build folder, and with the flow of `16f7843` and `1c2833a`: the first (5 h 9 min) built and
   signed off A, the second kept every A stage by its stamps and ran A's sign-off again, B and C's
-  layouts and their sign-off runs (`runs/full-a2.rst`). With the flow of `676e4ef` it has not run
-  from an empty folder: full-a3 started from full-q4's build folder, and its later stages were
-  kept because the tree stage repeated full-q4's database (`runs/full-a3.rst`). Its time in one
-  piece is about 5 h 10 min for A, 1 h 20 min for both revisions' layouts side by side and 1 h to
-  1 h 50 min for each revision's sign-off run, depending on what shares the cores.
+  layouts and their sign-off runs (`runs/full-a2.rst`). With the flow of `676e4ef`, A's flow ran
+  from an empty folder to GDS in run full-a4 (4 h 31 min, detailed routing 2 h 3 min with up to
+  about 8 GB in swap; `runs/full-a4.rst`), but A's sign-off run, the revisions' layouts and their
+  sign-off runs did not follow in the same session. In one piece it would take about 4 h 30 min
+  for A's flow, 1 h 45 min for A's sign-off run, 1 h 20 min for both revisions' layouts side by
+  side and 1 h to 2 h for each revision's sign-off run, depending on what shares the cores.
 - Detailed routing of the whole design took 2 h 28 min at 48.6 GB in full-a1 (12 threads) and
   1 h 39 min at 48.9 GB in full-a2 (14 threads), the machine's whole memory.
   The M2 end-of-line keep-outs of its first pass (12,903 in full-a1) were traced on two 30 um
@@ -158,7 +162,7 @@ Open:
 - The eco route reroutes kept nets where a new cell's pin needs them: three in revision B's
   `eco-b1` (one of them a clock leaf net), three signal nets in `eco-b3`, five in `eco-b4`,
   one of them a `clk` leaf net (sign-off's frozen clock tree reads no change, but the net's
-  wires differ from A's), and five signal nets in `eco-b5`. Revision B's one window of about 615 nets took 100 minutes on one
+  wires differ from A's), five signal nets in `eco-b5` and eleven nets in `eco-b6`. Revision B's one window of about 615 nets took 100 minutes on one
   thread (`eco-b1`), 11 minutes on eight alone (`eco-b3`) and 16 minutes on eight beside
   revision C's route (`eco-b4`); revision C's window took 13 minutes on eight (`eco-c3`) against
   17 on one (`eco-c2`) (`runs/eco-revisions.rst`).
@@ -214,6 +218,14 @@ at the lowest scheduling priority beside a flow run of 14 threads. The defaults 
 them, the CI run of commit `5ad8254` passed alone on the machine (21 passed, 0 failed, 1,785 s).
 The short steps and the function checks run beside synthesis and global placement, so the whole
 run is about the global placement and the three placement checks after it.
+
+CI aims at 20 minutes and misses it. The landing CI of `62c89bb` took 2,334 s, and the CI run of
+`a9f1c5c` took 2,399 s beside revision A's flow (`global_place` 2,032 s, then `flow_gate` 286 s
+and `early` 366 s side by side). Synthesis alone took 945 s in run full-a4 (ABC 435 s of it), and
+the early sign-off run and the flow gate each take about 5 minutes on the placed database, so the
+chain from synthesis to the last placement check stays above 20 minutes even on an idle machine.
+The function checks (1,633 s in the same run, most of it the mutants) run beside that chain and
+would be the next limit.
 
 CI places without the timing-driven and routability-driven modes (`GPL_TIMING_DRIVEN=0
 GPL_ROUTABILITY_DRIVEN=0` on its command line, while `flow/config.mk` keeps both on). These
