@@ -17,21 +17,22 @@ functional eco on A's final database (`eco/`, `runs/eco-revisions.rst`).
 
 **Status.** Revision A is built with the four-way clock trunk and the eco stage's 20 ps setup
 margin, the defaults of the flow since `676e4ef` (run `full-a3`), and is signed off: `signoff-a4`
-gives SIGNOFF PASS and every own check passes. `clk` reaches its register and SRAM pins at 287.3
-ps at the latest with 39.9 ps of skew at SS, inside the 300 ps and 60 ps build targets, and setup
+gives SIGNOFF PASS and every own check passes. `clk` reaches its register and SRAM pins at 287.3 ps
+at the latest with 39.9 ps of skew at SS, inside the 300 ps and 60 ps build targets, and setup
 closes at +30.3 ps. Run `full-a4` built A again from an empty build folder by `make finish
-NUM_CORES=14` at `62c89bb`, whose flow is that of `676e4ef`, and repeated every figure that full-a3's record gives
-for those stages (`runs/full-a4.rst`). full-a4 has no sign-off run of its own.
+NUM_CORES=14` at `62c89bb`, whose flow is that of `676e4ef`, and repeated every figure that
+full-a3's record gives for those stages (`runs/full-a4.rst`). full-a4 has no sign-off run of its
+own.
 
 Revision B normalizes its saturating path metrics before every addition since `a9f1c5c` (the
-specification's revision B section, `runs/eco-revisions.rst`). Its eco on full-a4's final database (run `eco-b6`) adds 324 cells and is
-proved equal to the changed RTL, but its sign-off run has not been made, so B is not signed off,
-and its eco misses the specification's 300 cells. Revision C was built again on the same database
-(run `eco-c5`). Its sign-off run `signoff-c4` (on `eco-c4`, built on full-a3) gave SIGNOFF PASS
-with every own check passing, but its frozen table then held ports, pins, pin order and outline
-alone. The tables of both revisions now also hold the clock tree, the placement and the
-supply-only layers; only the frozen check has run with them, alone (B 10 of 10 items, C 11 of 11 with
-its four listed changes), so C's sign-off with them is open too.
+specification's revision B section, `runs/eco-revisions.rst`). Its eco on full-a4's final database
+(run `eco-b6`) adds 324 cells and is proved equal to the changed RTL, but its sign-off run has not
+been made, so B is not signed off, and its eco misses the specification's 300 cells. Revision C was
+built again on the same database (run `eco-c5`). Its sign-off run `signoff-c4` (on `eco-c4`, built
+on full-a3) gave SIGNOFF PASS with every own check passing, but its frozen table then held ports,
+pins, pin order and outline alone. The tables of both revisions now also hold the clock tree, the
+placement and the supply-only layers; only the frozen check has run with them, alone (B 10 of 10
+items, C 11 of 11 with its four listed changes), so C's sign-off with them is open too.
 
 No release is cut from the full-a3 set yet: its release bars were not run. Release 1.1 is commit
 `7287970`, tagged `release-1.1`: A and C signed off on `full-a2` and `eco-c3` with their release
