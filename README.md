@@ -46,21 +46,21 @@ from the runs on `full-a3`, and for revision B from its current patch where a ru
 | target (specification) | A | B (normalized metrics) | C | run, commit |
 |---|---|---|---|---|
 | one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 (0.81 of the budget) | 3,564 (bench of `make bench-rev-b` at `a9f1c5c`) | 3,564 | each sign-off run's bench, `0372a3f` and each patch |
-| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | not run on the current patch | 136,470 by sign-off's count (124,652 logic cells) | full-a3, signoff-c4 |
-| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); own checks not run on the current patch | as A (frozen); 45.45% | own checks of full-a3, eco-c4 |
+| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,133 synthesized by the flow (eco-b6) | 136,470 by sign-off's count (124,652 logic cells) | full-a3, eco-b6, signoff-c4 |
+| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.58% | as A (frozen); 45.45% | own checks of full-a3, eco-b6, eco-c4 |
 | setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +30.3 ps | not run on the current patch | +30.3 ps (A's worst path) | signoff-a4, signoff-c4 (`676e4ef`) |
 | hold at every corner, both modes | +9.1 ps (FF) | not run on the current patch | +9.1 ps (FF) | same |
 | slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 269 ps at SS) | not run on the current patch | 0 pins over (worst 269 ps) | same |
-| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 236.9 to 287.3 ps, skew 39.9 ps | not run on the current patch | 287.3 ps latest, skew 39.9 ps | own clock check on each final database and extraction; earliest from `make handoff-figures` |
-| ring_clk, same limits | 116.5 ps latest, skew 14.4 ps | not run on the current patch | 117.6 ps latest, skew 15.4 ps | same |
+| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 236.9 to 287.3 ps, skew 39.9 ps | 287.8 ps latest, skew 39.9 ps | 287.3 ps latest, skew 39.9 ps | own clock check on each final database and extraction; earliest from `make handoff-figures` |
+| ring_clk, same limits | 116.5 ps latest, skew 14.4 ps | 116.5 ps latest, skew 14.4 ps | 117.6 ps latest, skew 15.4 ps | same |
 | clock slew at most 60 ps at TT; port skew | 38.3 ps; clk port skew 17.7 ps against 62.5 | not run on the current patch | 38.3 ps; 17.7 ps | each sign-off run |
 | leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 136.9, penalty sum 151.4, pruning compare 287.0 ps | 47.8, 151.4, 286.1 ps (the change spends 89 ps of the candidate update's reserve) | 136.9, 151.4, 287.0 ps | `scripts/closure_slack.tcl` on the final databases of full-a3, eco-b6 and eco-c4 (flow's extraction) |
 | layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 47,105 markers of 16 rules that stock blocks break too are not judged) | not run on the current patch | pass | each sign-off run |
 | static drop at most 3% with the bump feed points | VSS 1.30%, VDD 0.97% | not run on the current patch | VSS 1.30%, VDD 0.97% | each sign-off run |
 | power on the workload (TT), no limit | 56.98 mW (SRAMs 45.23, an estimate; clock network 4.26) | not run on the current patch | 56.98 mW | each sign-off run |
 | coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | not run on the current patch | lines and branches 100%; mutants 100%, control 85% | each sign-off run |
-| final utilization at most 70% and SLVT share at most 32%, own checks | 40.94%; 10.18% of cells | not run on the current patch | 40.94%; 10.18% | own checks |
-| scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | not run on the current patch | 16 chains pass; pass | own checks |
+| final utilization at most 70% and SLVT share at most 32%, own checks | 40.94%; 10.18% of cells | 41.00%; 10.37% of cells | 40.94%; 10.18% | own checks |
+| scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | 16 chains pass; pass | 16 chains pass; pass | own checks |
 | late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 324 added, 0 resized, 0 moved (324): **miss** | 11 added, 1 removed, 0 resized, 0 moved (11) | eco-b6 (eco patch count), signoff-c4 |
 | macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline, clock tree, placement and the layers M8, M9, V7 and V8 unchanged | the same, with the flag's three registers as new clock sinks and one cell removed, as listed (signoff-c4 on eco-c4 judged ports, pins, pin order and outline) | frozen check alone on eco-b6 and eco-c5; signoff-c4 for C's four items |
 | CI aims at 20 minutes | 2,334 s (38.9 min) at the landing of `62c89bb`; 2,399 s (40.0 min, 24 steps passed) on `a9f1c5c` with 4 flow threads and 3 jobs at low priority beside revision A's flow: **miss** (synthesis and global placement, then the placement checks; see Building and testing) | | | landing CI of `62c89bb`, CI run of `a9f1c5c` |
