@@ -687,8 +687,11 @@ exactly those:
                         note: placement: frozen.except allows 1 changes
                         cells_added=11 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=32
 
+``_235910_`` is the NOR2 that formed the next value of the ring shift register's bit 95 (status bit
+55, reserved in the base); the eco replaces it by the logic that loads the flag.
+
 Own checks (``scripts/own_checks.sh`` in each revision's copy on its final database, with A's
-floorplan for the starting utilization, as ``make signoff-rev-X`` runs them), all passing:
+floorplan for the starting utilization, as ``make signoff-rev-X`` runs them); every check that ran passes:
 
 .. code-block:: text
 
@@ -697,8 +700,6 @@ floorplan for the starting utilization, as ``make signoff-rev-X`` runs them), al
    B (b6)    45.58%   41.00%   10.37%        287.8 / 39.9 ps     116.5 / 14.4 ps         16 chains   pass
    C (c5)    45.45%   40.94%   10.18%        287.3 / 39.9 ps     117.6 / 15.4 ps         16 chains   pass
 
-``_235910_`` is the NOR2 that formed the next value of the ring shift register's bit 95 (status bit
-55, reserved in the base); the eco replaces it by the logic that loads the flag.
 
 Earlier runs on eco-b1 and eco-c1
 ---------------------------------
