@@ -47,16 +47,16 @@ revision letter and the run that made them.
      - signed off: run ``signoff-a4``, SIGNOFF PASS; own checks pass
    * - B
      - final database of run ``eco-b6``: full-a4's final database with the eco of late change 1, with normalized metrics
-     - not signed off: no sign-off run of eco-b6 yet, and its eco adds 324 cells against at most 300
+     - not signed off: run ``signoff-b7`` gives SIGNOFF OPEN, as its eco adds 324 cells against at most 300; every other check and every own check passes
    * - C
-     - final database of run ``eco-c4``: full-a3's final database with the eco of late change 2 (no cell swapped by the late changes' timing stage), built again on full-a4 as run ``eco-c5``
-     - signed off by run ``signoff-c4`` (SIGNOFF PASS, own checks pass) with a frozen table of ports, pins, pin order and outline; its sign-off with the clock tree, placement and supply-only layers also frozen is not run yet
+     - final database of run ``eco-c5``: full-a4's final database with the eco of late change 2 (no cell swapped by the late changes' timing stage)
+     - signed off: run ``signoff-c5``, SIGNOFF PASS; own checks pass
 
 Release 1.0 was handed over from the earlier runs ``full-a1e``, ``eco-b2`` and ``eco-c2``, and
 release 1.1 from ``full-a2``, ``eco-b4`` and ``eco-c3``, both with the binary clock trunk. The
-figures below are those of ``full-a3``, ``eco-b5`` and ``eco-c4``, from which no release is cut.
-``eco-b5`` is revision B with the saturation alone (``eco/rev_b.patch`` at ``62c89bb``); revision B
-as it is now (``eco-b6``) has no hand-off views yet.
+figures below are those of ``full-a3``, ``eco-b6`` and ``eco-c5``, from which no release is cut.
+B's and C's frozen tables in sign-off hold the ports, pins, pin order, outline, clock tree,
+placement and the supply-only layers M8, M9, V7 and V8.
 
 Views
 =====
@@ -240,21 +240,21 @@ to the first synchronizer stage.
    * - B
      - ``tone_tdata``, ``tone_tvalid``, ``tone_tlast``
      - ``clk``
-     - 255.0
-     - 143.2
-     - 81.3
-     - 145.6
-     - 131.8
-     - 123.9
+     - 254.6
+     - 142.8
+     - 80.9
+     - 146.1
+     - 132.3
+     - 124.3
    * - B
      - ``res_ready``
      - ``clk``
-     - 107.9
-     - 68.9
-     - 45.3
-     - 134.5
-     - 114.9
-     - 106.5
+     - 107.5
+     - 68.5
+     - 45.0
+     - 134.9
+     - 115.3
+     - 106.9
    * - B
      - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - ``ring_clk``
@@ -267,12 +267,12 @@ to the first synchronizer stage.
    * - B
      - ``scan_in[14:0]``
      - ``clk``
-     - 2.9
-     - 12.6
-     - 9.7
-     - 179.0
-     - 143.7
-     - 131.5
+     - 2.5
+     - 12.2
+     - 9.4
+     - 179.4
+     - 144.1
+     - 131.9
    * - B
      - ``scan_in[15]``
      - ``ring_clk``
@@ -285,9 +285,9 @@ to the first synchronizer stage.
    * - B
      - ``rst_n``
      - ``clk``
-     - -166.0
-     - -139.4
-     - -125.2
+     - -166.3
+     - -139.8
+     - -125.6
      - none
      - none
      - none
@@ -406,15 +406,15 @@ to the first synchronizer stage.
    * - B
      - ``tone_tready``
      - ``clk``
-     - 467.9
-     - 365.9
-     - 308.5
+     - 468.4
+     - 366.3
+     - 308.9
    * - B
      - ``res_data``, ``res_valid``
      - ``clk``
-     - 576.1
-     - 425.6
-     - 340.8
+     - 576.5
+     - 425.9
+     - 341.2
    * - B
      - ``ring_so``
      - ``ring_clk``
@@ -424,13 +424,13 @@ to the first synchronizer stage.
    * - B
      - ``scan_out[14:0]``
      - ``clk``
-     - 444.0
-     - 355.6
-     - 308.6
+     - 444.5
+     - 356.0
+     - 309.0
    * - B
      - ``scan_out[15]``
      - ``ring_clk``
-     - 259.5
+     - 259.4
      - 212.3
      - 186.8
    * - C
@@ -556,31 +556,31 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 66.9
      - 73.7
    * - B
-     - eco-b5
+     - eco-b6
      - ``clk``
      - SS
      - 14,044
-     - 236.9
-     - 260.3
-     - 287.3
+     - 237.4
+     - 260.7
+     - 287.8
    * - B
-     - eco-b5
+     - eco-b6
      - ``clk``
      - TT
      - 14,044
-     - 187.1
-     - 205.4
-     - 225.0
+     - 187.5
+     - 205.8
+     - 225.4
    * - B
-     - eco-b5
+     - eco-b6
      - ``clk``
      - FF
      - 14,044
-     - 161.4
-     - 177.2
-     - 193.1
+     - 161.8
+     - 177.6
+     - 193.4
    * - B
-     - eco-b5
+     - eco-b6
      - ``ring_clk``
      - SS
      - 425
@@ -588,7 +588,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 105.7
      - 116.5
    * - B
-     - eco-b5
+     - eco-b6
      - ``ring_clk``
      - TT
      - 425
@@ -596,7 +596,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 80.1
      - 88.3
    * - B
-     - eco-b5
+     - eco-b6
      - ``ring_clk``
      - FF
      - 425
@@ -604,7 +604,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 66.9
      - 73.7
    * - C
-     - eco-c4
+     - eco-c5
      - ``clk``
      - SS
      - 14,046
@@ -612,7 +612,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 260.2
      - 287.3
    * - C
-     - eco-c4
+     - eco-c5
      - ``clk``
      - TT
      - 14,046
@@ -620,7 +620,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 205.4
      - 225.0
    * - C
-     - eco-c4
+     - eco-c5
      - ``clk``
      - FF
      - 14,046
@@ -628,7 +628,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 177.2
      - 193.0
    * - C
-     - eco-c4
+     - eco-c5
      - ``ring_clk``
      - SS
      - 426
@@ -636,7 +636,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 105.8
      - 117.6
    * - C
-     - eco-c4
+     - eco-c5
      - ``ring_clk``
      - TT
      - 426
@@ -644,7 +644,7 @@ arrival at each sink. The mean is the reference of the port budgets.
      - 80.2
      - 89.2
    * - C
-     - eco-c4
+     - eco-c5
      - ``ring_clk``
      - FF
      - 426
@@ -700,56 +700,56 @@ Cells are counted without fillers, decaps, taps and macros.
      - 19,771.8
      - 100.00
    * - B
-     - eco-b5
+     - eco-b6
      - LVT
      - 24,027
      - 15.93
      - 6,183.2
-     - 31.23
+     - 31.22
    * - B
-     - eco-b5
+     - eco-b6
      - RVT
      - 111,135
      - 73.70
      - 11,509.7
      - 58.12
    * - B
-     - eco-b5
+     - eco-b6
      - SLVT
-     - 15,629
-     - 10.36
-     - 2,108.9
-     - 10.65
+     - 15,639
+     - 10.37
+     - 2,110.1
+     - 10.66
    * - B
-     - eco-b5
+     - eco-b6
      - all
-     - 150,791
+     - 150,801
      - 100.00
-     - 19,801.9
+     - 19,803.1
      - 100.00
    * - C
-     - eco-c4
+     - eco-c5
      - LVT
      - 24,030
      - 15.97
      - 6,184.3
      - 31.28
    * - C
-     - eco-c4
+     - eco-c5
      - RVT
      - 111,142
      - 73.85
      - 11,510.3
      - 58.21
    * - C
-     - eco-c4
+     - eco-c5
      - SLVT
      - 15,315
      - 10.18
      - 2,078.8
      - 10.51
    * - C
-     - eco-c4
+     - eco-c5
      - all
      - 150,487
      - 100.00
@@ -819,18 +819,18 @@ figure is an estimate (see Estimates). Leakage is part of the other columns.
      - 28,447.5
      - 1,621
    * - B
-     - signoff-b6
+     - signoff-b7
      - ``test=workload``, ``func``, TT
-     - 56.89
+     - 56.98
      - 4.26
      - 2.63
-     - 4.78
+     - 4.87
      - 45.23
      - 1.73
      - 28,447.5
-     - 1,618
+     - 1,621
    * - C
-     - signoff-c4
+     - signoff-c5
      - ``test=workload``, ``func``, TT
      - 56.98
      - 4.26
@@ -870,25 +870,25 @@ block, 144 for ``VDD`` and 99 for ``VSS``, with the workload's currents at TT. T
      - 9.12
      - ``clktree_clk_r0_7_m0_leaf0``
    * - B
-     - signoff-b6
+     - signoff-b7
      - VDD
      - 0.97
      - 6.81
      - ``u_llr1.u_macro``
    * - B
-     - signoff-b6
+     - signoff-b7
      - VSS
      - 1.30
      - 9.12
      - ``clktree_clk_r0_7_m0_leaf0``
    * - C
-     - signoff-c4
+     - signoff-c5
      - VDD
      - 0.97
      - 6.81
      - ``u_llr1.u_macro``
    * - C
-     - signoff-c4
+     - signoff-c5
      - VSS
      - 1.30
      - 9.12
@@ -903,8 +903,8 @@ typical view only. These figures rest on it and are estimates:
 - the timing of every path that starts or ends at an SRAM, at SS and FF, where the typical delays
   are derated by 10% instead of being characterized (inside the block only; no path from a port
   reaches an SRAM, and no SRAM drives an output),
-- the SRAM share of power, 45.23 of 56.98 mW on revisions A and C, which is what the view states,
-- the supply drop, which follows those currents (the worst ``VDD`` point of revisions A and C lies at
+- the SRAM share of power, 45.23 of 56.98 mW on each revision, which is what the view states,
+- the supply drop, which follows those currents (the worst ``VDD`` point of each revision lies at
   an SRAM, the worst ``VSS`` point at an SRAM's leaf clock buffer).
 
 The Liberty views, the port budgets and the clock insertion do not depend on the SRAM views.

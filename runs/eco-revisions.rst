@@ -666,8 +666,7 @@ The normalized patch spends 89.1 ps of the candidate update's reserve and keeps 
 80 ps that the leaf loop keeps for the change, as the saturation alone did on full-a3 (44.8 ps).
 The worst setup slack of each design is 30.3 ps, on A's path.
 
-Sign-off runs of eco-b6 and eco-c5 with the fuller frozen tables have not been made. The frozen
-check alone ran in each revision's copy on the database of the timing stage (``signoff run
+Before the sign-off runs, the frozen check alone ran in each revision's copy on the database of the timing stage (``signoff run
 signoff/pbch_eco1.toml --only frozen -D final=6_1_fill`` with the ``results`` and ``start`` of
 ``make signoff-rev-b``, and likewise for C), which the final report changes in no cell or wire.
 C's first run, before its table listed the flag's registers and the removed cell, failed on
@@ -690,8 +689,49 @@ exactly those:
 ``_235910_`` is the NOR2 that formed the next value of the ring shift register's bit 95 (status bit
 55, reserved in the base); the eco replaces it by the logic that loads the flag.
 
+Sign-off runs at ``ee08cfc``, each by ``make signoff-rev-X`` with ``--record``, side by side from
+20:50 and 20:57 (C at ``SIGNOFF_JOBS=7``, B at 6):
+
+- ``signoff-b7`` on eco-b6: SIGNOFF OPEN pbch_eco1, 27 passed, open: goals
+  (``eco_cells_changed`` 324 against 300, from 324 cells added, 0 removed, 0 resized and 0 moved;
+  634 nets rerouted); setup +30.3 ps at SS on revision A's worst path (``u_dec.comp_word[1]`` to
+  ``u_dec.g_flop_stage[1].llr[0][11]``), hold +9.1 ps at FF (the chip enable of SRAM ``u_llr1``),
+  0 slew pins over (worst 269 ps at SS), clock slew 38.3 ps at TT, clk port skew 17.7 ps, drop
+  1.30% (VSS) and 0.97% (VDD), power 56.98 mW; frozen: 10 of 10 items (ports, pins, pin order,
+  outline, clock tree, placement, M8, M9, V7, V8) unchanged, with no exception listed;
+  equivalence passes (14,466 registers by sign-off's count); gate-level bench 22 of 22 items;
+  mutants 100% (30 of 30; one proved equivalent, two set aside), control 90% (18 of 20; 92 and
+  102 survive, 95 proved equivalent, 110 set aside by sign-off's analysis, which in
+  ``signoff-c5`` and every earlier run left it a survivor); lines (1,773) and branches (653)
+  100%. 1 h 26 min 1 s with its own checks, 18.8 GB at its peak.
+- ``signoff-c5`` on eco-c5: SIGNOFF PASS pbch_eco2, 28 passed; setup +30.3 ps at SS on the same
+  path, hold +9.1 ps at FF, 0 slew pins over (worst 269 ps), clock slew 38.3 ps at TT, clk port
+  skew 17.7 ps, drop 1.30% (VSS) and 0.97% (VDD), power 56.98 mW; ``eco_cells_changed`` 11 (11
+  added, 1 removed, 0 resized, 0 moved; 32 nets rerouted; at most 300); frozen: 11 of 11 items,
+  the ten above and ``listed`` (no name under ``except`` that matches no change), with the notes
+  "clock_tree: frozen.except allows 3 changes" and "placement: frozen.except allows 1 changes";
+  equivalence passes; mutants 100%, control 85% (17 of 20; 92, 102 and 110 survive); lines and
+  branches 100%. 1 h 16 min 38 s with its own checks, 21.7 GB at its peak.
+
+Every item of ``signoff-c5`` but the frozen table's six new ones reads as in ``signoff-c4``, apart
+from the bench's reset share (2.91% of a run at most, from 3.02%, after the core-reset sweep of
+``356f5f3``) and log paths. Swap held 7 GB at 21:22 and 9 GB at 21:51. Neither copy had the
+locked limits beside it, so ``lock`` was not applicable; the copies' ``signoff`` folders equal the
+checkout's, where ``signoff lock`` gave LOCK PASS. Items are in ``runs/signoff-b7-items.csv`` and
+``runs/signoff-c5-items.csv``, and the rows of ``runs/signoff.csv`` for ``pbch_eco1`` and
+``pbch_eco2`` are these runs' records (C's figures there are unchanged from ``signoff-c4``).
+
+Hand-off views of both revisions, side by side once the sign-off runs had ended (``make -j3
+handoff-figures FLOW_BUILD=build/rev_X HANDOFF_THREADS=2`` with the revision, run names and the
+sign-off report, then ``make handoff-check``): B 16 min 28 s, C 17 min 14 s; ``handoff_check: PASS
+14 views`` on each. B's insertion reads 237.4 to 287.8 ps for ``clk`` at SS (eco-b5: 236.9 to
+287.3), its views' setup, hold and clock-to-output figures move by 0.5 ps at most, and its power
+reads 56.98 mW (56.89 in signoff-b6); every figure of C equals eco-c4's. The rows
+are in ``doc/integration.rst``.
+
 Own checks (``scripts/own_checks.sh`` in each revision's copy on its final database, with A's
-floorplan for the starting utilization, as ``make signoff-rev-X`` runs them); every check that ran passes:
+floorplan for the starting utilization), first on their own and again by ``make signoff-rev-X``
+with the sign-off runs above, which gave the same figures; every check that ran passes:
 
 .. code-block:: text
 

@@ -348,24 +348,24 @@ routing. Area is the standard-cell area at the stage reached, without fillers an
    * - eco-b6
      - ``0372a3f`` with ``eco/rev_b.patch`` of ``a9f1c5c``
      - 4
-     - revision B with normalized metrics on full-a4's final database (``make layout-revisions`` at ``490b9e4``): edits (324 cells) checked on 2,048 random patterns, eco patch with the whole-netlist proof (equivalent), eco route on 8 threads (no marker), timing stage (nothing to swap), final report, GDS, and the frozen check alone (pass, 10 items); no sign-off run; figures from the timing stage's extraction
-     - 137,133 (synthesis)
-     - +30.33
+     - revision B with normalized metrics on full-a4's final database (``make layout-revisions`` at ``490b9e4``): edits (324 cells) checked on 2,048 random patterns, eco patch with the whole-netlist proof (equivalent), eco route on 8 threads (no marker), timing stage (nothing to swap), final report, GDS; then ``signoff-b7`` (``make signoff-rev-b`` at ``ee08cfc``: SIGNOFF OPEN, 324 cells against 300, every other check passing, own checks pass); figures from sign-off
+     - 137,133 (synthesis; 137,122 by sign-off's count)
+     - +30.3
      - 0
-     - +9.05
+     - +9.1
      - 0
-     - 0 markers from the eco route
-     -
+     - 0 from the router and the routing check
+     - 19,803 (sign-off)
      - ``eco-revisions.rst``
    * - eco-c5
      - ``0372a3f`` with ``eco/rev_c.patch``
      - 4
-     - revision C on full-a4's final database (``make layout-revisions`` at ``490b9e4``): eco patch (11 cells added, 1 removed) with the whole-netlist proof (equivalent), eco route on 8 threads (no marker), timing stage (nothing to swap), final report, GDS, and the frozen check alone (pass, 11 items with 4 listed changes); no sign-off run; figures from the timing stage's extraction
-     - 136,481 (synthesis)
-     - +30.32
+     - revision C on full-a4's final database (``make layout-revisions`` at ``490b9e4``): eco patch (11 cells added, 1 removed) with the whole-netlist proof (equivalent), eco route on 8 threads (no marker), timing stage (nothing to swap), final report, GDS; then ``signoff-c5`` (``make signoff-rev-c`` at ``ee08cfc``: SIGNOFF PASS, own checks pass); figures from sign-off
+     - 136,481 (synthesis; 136,470 by sign-off's count)
+     - +30.3
      - 0
-     - +9.05
+     - +9.1
      - 0
-     - 0 markers from the eco route
-     -
+     - 0 from the router and the routing check
+     - 19,774 (sign-off)
      - ``eco-revisions.rst``

@@ -40,18 +40,18 @@ pbch_eco1,bench_idle_latency_cycles,3564
 pbch_eco1,bench_pe_per_path,4
 pbch_eco1,bench_result_interval_cycles,2994
 pbch_eco1,bench_ssb_cycles,3564
-pbch_eco1,cell_area_um2,19801.9
+pbch_eco1,cell_area_um2,19803.1
 pbch_eco1,core_area_um2,58408.6
 pbch_eco1,die_area_um2,61600.5
-pbch_eco1,eco_cells_changed,314
+pbch_eco1,eco_cells_changed,324
 pbch_eco1,excepted_endpoints,684
 pbch_eco1,exceptions,18
 pbch_eco1,hold_slack_ns,0.009051
 pbch_eco1,max_delays_ns,1.25
 pbch_eco1,period_ns,1.25
-pbch_eco1,power_mw,56.8903
-pbch_eco1,setup_slack_ns,0.030285
+pbch_eco1,power_mw,56.9822
+pbch_eco1,setup_slack_ns,0.030333
 pbch_eco1,ssb_cycles_to_budget,0.81
-pbch_eco1,synth_cells,137106
+pbch_eco1,synth_cells,137122
 pbch_eco1,timed_endpoints,62114
-pbch_eco1,wire_length_um,1.02771e+06
+pbch_eco1,wire_length_um,1.02801e+06

@@ -26,53 +26,55 @@ own.
 
 Revision B normalizes its saturating path metrics before every addition since `a9f1c5c` (the
 specification's revision B section, `runs/eco-revisions.rst`). Its eco on full-a4's final database
-(run `eco-b6`) adds 324 cells and is proved equal to the changed RTL, but its sign-off run has not
-been made, so B is not signed off, and its eco misses the specification's 300 cells. Revision C was
-built again on the same database (run `eco-c5`). Its sign-off run `signoff-c4` (on `eco-c4`, built
-on full-a3) gave SIGNOFF PASS with every own check passing, but its frozen table then held ports,
-pins, pin order and outline alone. The tables of both revisions now also hold the clock tree, the
-placement and the supply-only layers; only the frozen check has run with them, alone (B 10 of 10
-items, C 11 of 11 with its four listed changes), so C's sign-off with them is open too.
+(run `eco-b6`) adds 324 cells and is proved equal to the changed RTL. Its sign-off run `signoff-b7`
+gives SIGNOFF OPEN: every check passes but the specification's goal of at most 300 cells, which is
+pending, and every own check passes, so B is not signed off. Revision C, built again on the same
+database (run `eco-c5`), is signed off: `signoff-c5` gives SIGNOFF PASS and every own check
+passes. Both runs judged frozen tables that hold the ports, pins, pin order, outline, clock tree,
+placement and the supply-only layers M8, M9, V7 and V8; C's table allows its three new flag
+registers on existing clock leaves and the one cell that its eco removes, by name.
 
-No release is cut from the full-a3 set yet: its release bars were not run. Release 1.1 is commit
+No release is cut from the set of full-a3, eco-b6 and eco-c5 yet: its release bars were not run. Release 1.1 is commit
 `7287970`, tagged `release-1.1`: A and C signed off on `full-a2` and `eco-c3` with their release
 bars passing (`release-a3`, `release-c4`), and B as it stood (`eco-b4`, 314 cells), not signed off,
 all with the binary trunk (`clk` 316.0 ps). Every result of release 1.1 is rebuilt by the committed
 flow of `7287970` alone. Release 1.0 is commit `c1c5fb4`, tagged `release-1.0`: A and C signed off
 on the earlier runs `full-a1e` and `eco-c2` with their release bars passing (`release-a1e`,
 `release-c2`), and B as it stood then (`eco-b2`, 437 cells), not signed off. The figures below come
-from the runs on `full-a3`, and for revision B from its current patch where a run of it exists.
+from `full-a3` for A and from `eco-b6` and `eco-c5`, built on full-a4, for B and C.
 
 | target (specification) | A | B (normalized metrics) | C | run, commit |
 |---|---|---|---|---|
 | one SSB, both hypotheses decoded, at most 4,400 cycles at 4 PEs per path | 3,564 (0.81 of the budget) | 3,564 (bench of `make bench-rev-b` at `a9f1c5c`) | 3,564 | each sign-off run's bench, `0372a3f` and each patch |
-| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,133 synthesized by the flow (eco-b6) | 136,470 by sign-off's count (124,652 logic cells) | full-a3, eco-b6, signoff-c4 |
-| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.58% | as A (frozen); 45.45% | own checks of full-a3, eco-b6, eco-c4 |
-| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +30.3 ps | not run on the current patch | +30.3 ps (A's worst path) | signoff-a4, signoff-c4 (`676e4ef`) |
-| hold at every corner, both modes | +9.1 ps (FF) | not run on the current patch | +9.1 ps (FF) | same |
-| slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 269 ps at SS) | not run on the current patch | 0 pins over (worst 269 ps) | same |
-| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 236.9 to 287.3 ps, skew 39.9 ps | 287.8 ps latest, skew 39.9 ps | 287.3 ps latest, skew 39.9 ps | own clock check on each final database and extraction; earliest from `make handoff-figures` |
+| size: about 140,000 cells planned (the locked size check admits 150,000 synthesized) | 137,104 synthesized by the flow (sign-off counts 137,093, of which 125,242 logic cells) | 137,133 synthesized by the flow (sign-off counts 137,122, of which 125,251 logic cells) | 136,481 synthesized by the flow (sign-off counts 136,470, of which 124,652 logic cells) | full-a3, eco-b6, eco-c5, signoff-b7, signoff-c5 |
+| outline fixed at RTL freeze: die 351.000 x 175.500 um, core 346.680 x 168.480 um | as fixed; starting utilization 45.56% (own check) | as A (frozen); 45.58% | as A (frozen); 45.45% | own checks of full-a3, eco-b6, eco-c5 |
+| setup at SS, 1,250 ps, 5% OCV, 35 ps uncertainty | +30.3 ps | +30.3 ps (A's worst path) | +30.3 ps (A's worst path) | signoff-a4 (`676e4ef`), signoff-b7 and signoff-c5 (`ee08cfc`) |
+| hold at every corner, both modes | +9.1 ps (FF) | +9.1 ps (FF) | +9.1 ps (FF) | same |
+| slew at most 320 ps, capacitance within Liberty, every corner and mode | 0 pins over (worst 269 ps at SS) | 0 pins over (worst 269 ps) | 0 pins over (worst 269 ps) | same |
+| clk insertion at most 350 ps and skew within 80 ps at SS, routed (build targets 300 and 60) | 236.9 to 287.3 ps, skew 39.9 ps | 237.4 to 287.8 ps, skew 39.9 ps | 236.9 to 287.3 ps, skew 39.9 ps | own clock check on each final database and extraction; earliest from `make handoff-figures` |
 | ring_clk, same limits | 116.5 ps latest, skew 14.4 ps | 116.5 ps latest, skew 14.4 ps | 117.6 ps latest, skew 15.4 ps | same |
-| clock slew at most 60 ps at TT; port skew | 38.3 ps; clk port skew 17.7 ps against 62.5 | not run on the current patch | 38.3 ps; 17.7 ps | each sign-off run |
-| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 136.9, penalty sum 151.4, pruning compare 287.0 ps | 47.8, 151.4, 286.1 ps (the change spends 89 ps of the candidate update's reserve) | 136.9, 151.4, 287.0 ps | `scripts/closure_slack.tcl` on the final databases of full-a3, eco-b6 and eco-c4 (flow's extraction) |
-| layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 47,105 markers of 16 rules that stock blocks break too are not judged) | not run on the current patch | pass | each sign-off run |
-| static drop at most 3% with the bump feed points | VSS 1.30%, VDD 0.97% | not run on the current patch | VSS 1.30%, VDD 0.97% | each sign-off run |
-| power on the workload (TT), no limit | 56.98 mW (SRAMs 45.23, an estimate; clock network 4.26) | not run on the current patch | 56.98 mW | each sign-off run |
-| coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | not run on the current patch | lines and branches 100%; mutants 100%, control 85% | each sign-off run |
+| clock slew at most 60 ps at TT; port skew | 38.3 ps; clk port skew 17.7 ps against 62.5 | 38.3 ps; 17.7 ps | 38.3 ps; 17.7 ps | each sign-off run |
+| leaf-loop stages keep 80 ps of setup slack at SS in the routed base | candidate update 136.9, penalty sum 151.4, pruning compare 287.0 ps | 47.8, 151.4, 286.1 ps (the change spends 89 ps of the candidate update's reserve) | 136.9, 151.4, 287.0 ps | `scripts/closure_slack.tcl` on the final databases of full-a3, eco-b6 and eco-c5 (flow's extraction) |
+| layout rules, layout against netlist, equivalence, gate-level bench, routing | pass (deck on 130 of 648 windows; 47,105 markers of 16 rules that stock blocks break too are not judged) | pass | pass | each sign-off run |
+| static drop at most 3% with the bump feed points | VSS 1.30%, VDD 0.97% | VSS 1.30%, VDD 0.97% | VSS 1.30%, VDD 0.97% | each sign-off run |
+| power on the workload (TT), no limit | 56.98 mW (SRAMs 45.23, an estimate; clock network 4.26) | 56.98 mW | 56.98 mW | each sign-off run |
+| coverage; mutants | lines and branches 100%; mutants 100%, control 85% (17 of 20) | lines and branches 100%; mutants 100%, control 90% (18 of 20; sign-off set mutant 110 aside) | lines and branches 100%; mutants 100%, control 85% | each sign-off run |
 | final utilization at most 70% and SLVT share at most 32%, own checks | 40.94%; 10.18% of cells | 41.00%; 10.37% of cells | 40.94%; 10.18% | own checks |
 | scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | 16 chains pass; pass | 16 chains pass; pass | own checks |
-| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 324 added, 0 resized, 0 moved (324): **miss** | 11 added, 1 removed, 0 resized, 0 moved (11) | eco-b6 (eco patch count), signoff-c4 |
-| macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline, clock tree, placement and the layers M8, M9, V7 and V8 unchanged | the same, with the flag's three registers as new clock sinks and one cell removed, as listed (signoff-c4 on eco-c4 judged ports, pins, pin order and outline) | frozen check alone on eco-b6 and eco-c5; signoff-c4 for C's four items |
+| late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 324 added, 0 resized, 0 moved (324): **miss**, pending | 11 added, 1 removed, 0 resized, 0 moved (11) | signoff-b7, signoff-c5 |
+| macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline, clock tree, placement and the layers M8, M9, V7 and V8 unchanged (10 items) | the same, with the flag's three registers as new clock sinks and one cell removed, as listed (11 items) | signoff-b7, signoff-c5 |
 | CI aims at 20 minutes | 2,334 s (38.9 min) at the landing of `62c89bb`; 2,399 s (40.0 min, 24 steps passed) on `a9f1c5c` with 4 flow threads and 3 jobs at low priority beside revision A's flow: **miss** (synthesis and global placement, then the placement checks; see Building and testing) | | | landing CI of `62c89bb`, CI run of `a9f1c5c` |
 
-Sign-off runs of these figures, in a clone of `676e4ef` on full-a3's build folder (`make
-signoff-a`, `make layout-revisions`, `make signoff-rev-c` and `make signoff-rev-b`, the parts of
-`make signoff`), each by the `signoff` command of this machine (1.6d) with `--record`
-(`runs/signoff.csv`): `signoff-a4` (A, run `full-a3`; items in `runs/signoff-a4-items.csv`) and
-`signoff-c4` (C, run `eco-c4`). `signoff-b6` on `eco-b5` judged revision B with the saturation
-alone, the patch of `62c89bb`, and no longer describes B. B's and C's copies had no locked
-limits beside them, so their `lock` check was not applicable; `signoff lock` in each copy
-afterwards gave LOCK PASS. Earlier runs, which release 1.1 rests on: `signoff-a3` (A, run
+Sign-off runs of these figures, each by the `signoff` command of this machine (1.6d) with
+`--record` (`runs/signoff.csv`): `signoff-a4` (A, run `full-a3`; `make signoff-a` in a clone of
+`676e4ef` on full-a3's build folder; items in `runs/signoff-a4-items.csv`), and `signoff-b7` (B,
+run `eco-b6`) and `signoff-c5` (C, run `eco-c5`), by `make signoff-rev-b` and `make
+signoff-rev-c` at `ee08cfc` on full-a4's build folder (items in `runs/signoff-b7-items.csv` and
+`runs/signoff-c5-items.csv`). B's and C's copies had no locked limits beside them, so their `lock`
+check was not applicable; their `signoff` folders equal the checkout's, where `signoff lock` gave
+LOCK PASS. `signoff-b6` and `signoff-c4` judged the earlier layouts `eco-b5` (the
+saturation alone, the patch of `62c89bb`) and `eco-c4` with the shorter frozen tables, and no
+longer describe B and C. Earlier runs, which release 1.1 rests on: `signoff-a3` (A, run
 `full-a2`) and its release run `release-a3`, `signoff-b5` (B, run `eco-b4`), and `signoff-c3` (C,
 run `eco-c3`) and its release run `release-c4`. Release 1.0 rests on `signoff-a1e` (A, run
 `full-a1e`) and its release run `release-a1e`, `signoff-b4` (B, run `eco-b3`), and `signoff-c2`
@@ -108,10 +110,6 @@ whose reasons and checks are recorded in `runs/rtl-removals.rst`.
 
 Open:
 
-- Revisions B and C have not been signed off since B's metrics were normalized and both frozen
-  tables were filled out. Their layouts `eco-b6` and `eco-c5` stand on full-a4's final database;
-  their sign-off runs (`make signoff-rev-b`, `make signoff-rev-c`, about two hours each, one at a
-  time) and hand-off views are the next step.
 - Revision B's eco adds 324 cells against the specification's 300 (`signoff/pending`,
   `runs/eco-revisions.rst`). The saturation gives 288 register inputs a new function, each needing
   a gate of its own, and each of its 24 words needs an overflow term that no net of revision A
@@ -147,7 +145,9 @@ Open:
   about 8 GB in swap; `runs/full-a4.rst`), but A's sign-off run, the revisions' layouts and their
   sign-off runs did not follow in the same session. In one piece it would take about 4 h 30 min
   for A's flow, 1 h 45 min for A's sign-off run, 1 h 20 min for both revisions' layouts side by
-  side and 1 h to 2 h for each revision's sign-off run, depending on what shares the cores.
+  side and 1 h 30 min for both revisions' sign-off runs side by side (`signoff-b7` 1 h 26 min at
+  `SIGNOFF_JOBS=6`, 18.8 GB at its peak, and `signoff-c5` 1 h 17 min at 7, 21.7 GB, with 9 GB of
+  swap in use at one reading).
 - Detailed routing of the whole design took 2 h 28 min at 48.6 GB in full-a1 (12 threads) and
   1 h 39 min at 48.9 GB in full-a2 (14 threads), the machine's whole memory.
   The M2 end-of-line keep-outs of its first pass (12,903 in full-a1) were traced on two 30 um
