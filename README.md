@@ -63,7 +63,7 @@ from `full-a3` for A and from `eco-b6` and `eco-c5`, built on full-a4, for B and
 | scan shift through every chain, four-state reset simulation, own checks | 16 chains pass; pass | 16 chains pass; pass | 16 chains pass; pass | own checks |
 | late change: at most 300 cells added, resized or moved (sign-off's frozen figures) | - | 324 added, 0 resized, 0 moved (324): **miss**, pending | 11 added, 1 removed, 0 resized, 0 moved (11) | signoff-b7, signoff-c5 |
 | macros, pins, grid and clock tree unchanged by a late change (frozen table) | - | ports, pins, pin order, outline, clock tree, placement and the layers M8, M9, V7 and V8 unchanged (10 items) | the same, with the flag's three registers as new clock sinks and one cell removed, as listed (11 items) | signoff-b7, signoff-c5 |
-| CI aims at 20 minutes | 2,334 s (38.9 min) at the landing of `62c89bb`; 2,399 s (40.0 min, 24 steps passed) on `a9f1c5c` with 4 flow threads and 3 jobs at low priority beside revision A's flow: **miss** (synthesis and global placement, then the placement checks; see Building and testing) | | | landing CI of `62c89bb`, CI run of `a9f1c5c` |
+| CI aims at 20 minutes | 1,807 s (30.1 min) at the landing of `ee08cfc`; 1,558 s (26.0 min, 24 steps passed) on `0be37a8` in a clean clone, alone on the machine at the default threads: **miss** (synthesis and global placement, then the placement checks; see Building and testing) | | | landing CI of `ee08cfc`, CI run of `0be37a8` |
 
 Sign-off runs of these figures, each by the `signoff` command of this machine (1.6d) with
 `--record` (`runs/signoff.csv`): `signoff-a4` (A, run `full-a3`; `make signoff-a` in a clone of
@@ -189,44 +189,44 @@ by side once the database is written.
 
 | step | contents | time (s) |
 |---|---|---|
-| `tools` | `scripts/check_tools.sh` | 1 |
+| `tools` | `scripts/check_tools.sh` | 0 |
 | `disk`, `disk_selftest` | `scripts/check_disk.sh`: at least 20 GB free under `build/` (CI stops here otherwise), and the same check failing on an impossible need | 0 and 0 |
-| `model` | the reference model's self-test | 6 |
-| `cases` | `make check-cases` | 8 |
-| `units` | `make unit` | 98 |
-| `fourstate` | self-test of the four-state simulation | 28 |
-| `scan_shift_selftest` | self-test of the scan shift simulation | 12 |
+| `model` | the reference model's self-test | 5 |
+| `cases` | `make check-cases` | 9 |
+| `units` | `make unit` | 82 |
+| `fourstate` | self-test of the four-state simulation | 19 |
+| `scan_shift_selftest` | self-test of the scan shift simulation | 9 |
 | `gds_patch_selftest` | self-test of the GDS wire patch | 2 |
-| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 49 |
-| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 11 |
-| `proofs` | `tests/proofs/run.sh`: the three mutant proofs, each also failing on its spoilt copy of the RTL | 105 |
-| `handoff_selftest` | self-test of the hand-off view check | 3 |
-| `closure_slack_selftest` | self-test of the closure slack report | 7 |
-| `eco_timing_selftest` | the late changes' timing stage stops on routed constraints without the leaf loop's bound, or with one that names other registers | 0 |
-| `flow_stamps_selftest` | the flow's content stamps on stand-in outputs: unchanged inputs keep every stage, a changed eco hook sends the eco stage and finish back, an output not rewritten is not stamped, a flow file that no stage lists fails | 4 |
-| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 128 and 103 |
-| `global_place` | synthesis, floorplan and ORFS 3_1 to 3_3 | 1,715 |
-| `function` | `signoff run --only lock,design,bench,coverage,mutants` | 1,280 |
-| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 323 |
-| `early` | `signoff run --early` on the global placement | 354 |
-| `floorplan` | `make check-floorplan`: outline, utilization, macros, pins, scan chains | 12 |
-| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 42 |
-| whole run | | 2,070 |
+| `polar_walk` | the decoder sequencer's walk: no write-back that the RTL no longer implements | 39 |
+| `rr_seed` | the x2 seed of every offset and cell ID against TS 38.211, section 5.2.1 | 9 |
+| `proofs` | `tests/proofs/run.sh`: the three mutant proofs, each also failing on its spoilt copy of the RTL | 76 |
+| `handoff_selftest` | self-test of the hand-off view check | 1 |
+| `closure_slack_selftest` | self-test of the closure slack report | 6 |
+| `eco_timing_selftest` | the late changes' timing stage stops on routed constraints without the leaf loop's bound, or with one that names other registers | 1 |
+| `flow_stamps_selftest` | the flow's content stamps on stand-in outputs: unchanged inputs keep every stage, a changed eco hook sends the eco stage and finish back, an output not rewritten is not stamped, a flow file that no stage lists fails | 1 |
+| `bench_rev_b`, `bench_rev_c` | each revision's patch applied to a copy, its model self-test, case check and sign-off bench (and for B the decoder unit benches and full-scale cases) | 110 and 70 |
+| `global_place` | synthesis, floorplan and ORFS 3_1 to 3_3 | 1,323 |
+| `function` | `signoff run --only lock,design,bench,coverage,mutants` | 772 |
+| `flow_gate` | `make flow-gate`: unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies | 235 |
+| `early` | `signoff run --early` on the global placement | 172 |
+| `floorplan` | `make check-floorplan`: outline, utilization, macros, pins, scan chains | 6 |
+| `floorplan_selftest` | the floorplan check on a rotated macro, a broken chain and a layer above M7 | 29 |
+| whole run | | 1,558 |
 
-The times are those of the CI run of commit `ba4a9dc` on a clean clone with an empty HOME (24
-passed, 0 failed, 2,070 s), with `NUM_CORES=4` for the flow and `CI_JOBS=3` for the sign-off runs,
-at the lowest scheduling priority beside a flow run of 14 threads. The defaults are 8 and 6; with
-them, the CI run of commit `5ad8254` passed alone on the machine (21 passed, 0 failed, 1,785 s).
+The times are those of the CI run of commit `0be37a8` on a clean clone with an empty HOME, alone
+on the machine with the defaults (`NUM_CORES=8` for the flow, `CI_JOBS=6` for the sign-off runs):
+24 passed, 0 failed, 1,558 s. The CI run of `ba4a9dc`, with 4 and 3 at the lowest scheduling
+priority beside a flow run of 14 threads, took 2,070 s.
 The short steps and the function checks run beside synthesis and global placement, so the whole
 run is about the global placement and the three placement checks after it.
 
-CI aims at 20 minutes and misses it. The landing CI of `62c89bb` took 2,334 s, and the CI run of
-`a9f1c5c` took 2,399 s beside revision A's flow (`global_place` 2,032 s, then `flow_gate` 286 s
-and `early` 366 s side by side). Synthesis alone took 945 s in run full-a4 (ABC 435 s of it), and
-the early sign-off run and the flow gate each take about 5 minutes on the placed database, so the
-chain from synthesis to the last placement check stays above 20 minutes even on an idle machine.
-The function checks (1,633 s in the same run, most of it the mutants) run beside that chain and
-would be the next limit.
+CI aims at 20 minutes and misses it. The landing CI of `62c89bb` took 2,334 s and that of
+`ee08cfc` 1,807 s; the CI run of `0be37a8` above took 1,558 s (`global_place` 1,323 s, then
+`flow_gate` 235 s and `early` 172 s side by side). Synthesis alone took 945 s in run full-a4 (ABC
+435 s of it), and the early sign-off run and the flow gate each take 3 to 5 minutes on the placed
+database, so the chain from synthesis to the last placement check stays above 20 minutes even on
+an idle machine. The function checks (772 s in that run, 1,633 s in the CI run of `a9f1c5c` beside A's flow, most
+of it the mutants) run beside that chain and would be the next limit.
 
 CI places without the timing-driven and routability-driven modes (`GPL_TIMING_DRIVEN=0
 GPL_ROUTABILITY_DRIVEN=0` on its command line, while `flow/config.mk` keeps both on). These
